@@ -11,23 +11,20 @@ set_wire_rc -clock -layer M5
 
 proc um {value} { expr {$value / double($::dbu)} }
 
-# nets of the free-running tree, from the clock port through buffers only, with their depth
+# nets of the free-running tree, from the clock port through buffers only
 proc clock_tree_nets {} {
     set found {}
-    set frontier [list [$::block findNet clk] 0]
+    set frontier [list [$::block findNet clk]]
     while {[llength $frontier]} {
         set next {}
-        foreach {net depth} $frontier {
-            lappend found $net $depth
+        foreach net $frontier {
+            lappend found $net
             foreach iterm [$net getITerms] {
                 if {[$iterm getIoType] ne "INPUT"} continue
                 set inst [$iterm getInst]
                 if {![string match BUF* [[$inst getMaster] getName]]} continue
-                foreach pin [$inst getITerms] {
-                    if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
-                        lappend next [$pin getNet] [expr {$depth + 1}]
-                    }
-                }
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend next $output }
             }
         }
         set frontier $next
@@ -55,6 +52,8 @@ foreach inst [$block getInsts] {
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+# The builder's own rule is left off, since repair after it stops with ODB-0445, and so are its dummy loads,
+# because it looks for them among SLVT inverters and finds no placed master (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -91,7 +90,7 @@ proc pick_tap {iterm stage} {
 }
 
 set taps {}
-foreach {net depth} [clock_tree_nets] {
+foreach net [clock_tree_nets] {
     set driver [$net getFirstOutput]
     set arrival [expr {$driver eq "NULL" ? 0.0 : [get_property [get_pins [$driver getName]] arrival_max_rise]}]
     set points {}
@@ -149,6 +148,9 @@ foreach iterm $sram_clocks {
 }
 report_clock_latency
 
+# chains by clock leaf, ahead of hold repair
+source $flow_dir/scan_reorder.tcl
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/p2pr.sdc
@@ -171,7 +173,7 @@ report_stage 5_cts
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 set rule [$block findNonDefaultRule clock_trunk]
 set trunk 0
-foreach {net depth} [clock_tree_nets] {
+foreach net [clock_tree_nets] {
     set leaf 0
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }

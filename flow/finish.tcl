@@ -3,10 +3,15 @@ set ::clock_tree_built 1
 load_stage $flow_out/6_route.odb
 
 set db [ord::get_db]
-set block [ord::get_db_block]
 
-# fill every row, taps kept
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill every row, taps kept, each gap with the threshold voltage of its neighbours
+set fillers {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER*_ASAP7_75t_* [$master getName]]} { lappend fillers [$master getName] }
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -23,8 +28,8 @@ foreach lib [$db getLibs] {
 write_verilog -remove_cells $physical $flow_out/6_final.v
 
 # GDS, cells kept as instances
-# A run-time copy of the platform's technology file is not needed, because the LEFs are passed by absolute path
-# and the DEF reader takes only its layer map.
+# The LEFs go by absolute path, because the platform's technology file names them relative to the DEF's folder,
+# and a DEF streamed from elsewhere would lose its vias with only a warning.
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 set gds {}
 foreach lib [$db getLibs] {
@@ -36,8 +41,8 @@ foreach lib [$db getLibs] {
 }
 lappend lefs $platform_dir/lef/$sram_master.lef
 exec $::env(PYTHON_EXE) $flow_dir/stream_gds.py --tech $platform_dir/KLayout/asap7.lyt --def $flow_out/6_final.def \
-    --top $design --out $flow_out/6_final.gds.partial --lef {*}$lefs --gds {*}$gds --allow-empty $sram_master >@ stdout 2>@ stderr
-file rename -force $flow_out/6_final.gds.partial $flow_out/6_final.gds
+    --top $design --out $flow_out/6_final.partial.gds --lef {*}$lefs --gds {*}$gds --allow-empty $sram_master >@ stdout 2>@ stderr
+file rename -force $flow_out/6_final.partial.gds $flow_out/6_final.gds
 
 # extracted timing at both corners
 define_process_corner -ext_model_index 0 X

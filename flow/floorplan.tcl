@@ -96,6 +96,19 @@ foreach inst $srams {
     set y [expr {$core_y0 + ($port < 4 ? floor(($y - $core_y0) / $row_height) : ceil(($y - $core_y0) / $row_height)) * $row_height}]
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
+    # Every signal pin sits on the M4 pitch, but on the row grid the pin centres fall between two M4 tracks, and
+    # the detailed router then finds no access to them (run 011). The SRAM moves away from the band until its
+    # pins lie on the tracks.
+    set pin_box [[$inst findITerm {rd_out[0]}] getBBox]
+    set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+    set m4_origin [lindex $m4_tracks 0]
+    set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+    set off_track [expr {($pin_centre - $m4_origin) % $m4_pitch}]
+    if {$off_track != 0} {
+        set shift [expr {$port < 4 ? -$off_track : $m4_pitch - $off_track}]
+        $inst setLocation [dbu $x] [expr {[dbu $y] + $shift}]
+    }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "floorplan: %s %s at (%.3f %.3f)-(%.3f %.3f)" [$inst getName] $orient \

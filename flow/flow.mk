@@ -81,19 +81,24 @@ check-floorplan-cases:
 	  echo "$$(basename $$case): failed on $$expect as expected"; \
 	done
 
-.PHONY: cts route finish check-clock check-clock-selftest check-port-reference check-port-reference-selftest
+.PHONY: cts groute route finish check-clock check-clock-selftest check-port-reference check-port-reference-selftest
 
 CLOCK_CASES := $(sort $(wildcard $(PROJECT_DIR)/tests/cases/clock_*.tcl))
 CLOCK_TIMEOUT := timeout 3600
 
 cts: place
 	@$(STAGE) $(FLOW_OUT)/5_cts.key $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/logs/5_cts.log \
-	  -- $(FLOW_OUT)/4_place.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/cts.tcl \
+	  -- $(FLOW_OUT)/4_place.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan_reorder.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/cts.tcl
 
-route: cts
+groute: cts
+	@$(STAGE) $(FLOW_OUT)/6_1_grt.key $(FLOW_OUT)/6_1_grt.odb $(FLOW_OUT)/logs/6_1_grt.log \
+	  -- $(FLOW_OUT)/5_cts.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/groute.tcl \
+	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/groute.tcl
+
+route: groute
 	@$(STAGE) $(FLOW_OUT)/6_route.key $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/logs/6_route.log \
-	  -- $(FLOW_OUT)/5_cts.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/route.tcl \
+	  -- $(FLOW_OUT)/6_1_grt.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/route.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/route.tcl
 
 finish: route
@@ -106,8 +111,8 @@ check-clock: finish
 	env $(FLOW_ENV) CLOCK_ODB=$(FLOW_OUT)/6_final.odb CLOCK_WORK=$(FLOW_OUT)/clock \
 	  $(CLOCK_TIMEOUT) $(OPENROAD) $(PROJECT_DIR)/scripts/clock_report.tcl
 
-# the final database passes, and each case must make the check fail with its own message
-check-clock-selftest: check-clock
+# each case must make the check fail with its own message, whether or not the final database passes
+check-clock-selftest: finish
 	@[ -n "$(CLOCK_CASES)" ] || { echo "no clock cases in tests/cases"; exit 1; }
 	@for case in $(CLOCK_CASES); do \
 	  name=$$(basename $$case .tcl); \
@@ -137,3 +142,36 @@ check-port-reference-selftest: check-port-reference
 	@grep -q "^FAIL .*not at the mean clock arrival" $(FLOW_OUT)/logs/port_reference_plain_clock.log || \
 	  { echo "port_reference_plain_clock: failed, but not on the reference"; exit 1; }
 	@echo "port_reference_plain_clock: failed on the reference as expected"
+
+.PHONY: check-cells check-cells-selftest
+
+# threshold-voltage shares on the final database, and each case must make the check fail with its own message
+CELLS_ODB ?= $(FLOW_OUT)/6_final.odb
+CELLS_CASES := $(sort $(wildcard $(PROJECT_DIR)/tests/cases/cells_*.tcl))
+CELLS_LOGS := $(BUILD_DIR)/check-cells
+
+check-cells:
+	env $(FLOW_ENV) CHECK_ODB=$(CELLS_ODB) $(CHECK_TIMEOUT) openroad -threads 4 -no_init -exit $(PROJECT_DIR)/scripts/check_cells.tcl
+
+check-cells-selftest: check-cells
+	@[ -n "$(CELLS_CASES)" ] || { echo "no cell cases in tests/cases"; exit 1; }
+	@mkdir -p $(CELLS_LOGS)
+	@for case in $(CELLS_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$expect" ]; then echo "$$name: no '# expect:' line"; exit 1; fi; \
+	  env $(FLOW_ENV) CHECK_ODB=$(CELLS_ODB) CHECK_CASE=$$case \
+	    $(CHECK_TIMEOUT) openroad -threads 4 -no_init -exit $(PROJECT_DIR)/scripts/check_cells.tcl > $(CELLS_LOGS)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$name: check passed a bad input"; exit 1; fi; \
+	  if ! grep -q "^FAIL $$expect" $(CELLS_LOGS)/$$name.log; then \
+	    echo "$$name: failed, but not on $$expect"; exit 1; fi; \
+	  echo "$$name: failed on $$expect as expected"; \
+	done
+
+.PHONY: power-sources
+
+# the bump feed points that sign-off's drop analysis reads, from the grid's M9 straps
+power-sources: pdn
+	env $(FLOW_ENV) POWER_ODB=$(FLOW_OUT)/3_pdn.odb POWER_OUT=$(PROJECT_DIR)/signoff/p2pr.power.toml \
+	  $(CHECK_TIMEOUT) $(OPENROAD) $(PROJECT_DIR)/scripts/power_sources.tcl

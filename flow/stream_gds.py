@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -18,7 +19,7 @@ tech = db.Technology()
 tech.load(args.tech)
 options = tech.load_layout_options
 options.lefdef_config.lef_files = args.lef
-pin_datatype = options.lefdef_config.pins_datatype
+pin_layers = re.findall(r"M\d+\.PIN : (\d+)/(\d+)", options.lefdef_config.layer_map.to_string())
 
 layout = db.Layout()
 layout.read(args.def_file, options)
@@ -45,18 +46,21 @@ for cell in final.each_cell():
         print(f"stream: orphan cell {cell.name}")
         errors += 1
 
-# The DEF reader puts block pins on the pin datatype alone, and the DRC deck reads only datatype 0, so every
-# pin shape of the top cell is copied onto its drawn layer.
+# The layer map puts block pins on a pin datatype alone, and the DRC deck reads only datatype 0, so every pin
+# shape of the top cell is copied onto its drawn layer.
 copied = 0
-for info in list(final.layer_infos()):
-    if info.datatype != pin_datatype:
+for layer, datatype in pin_layers:
+    source = final.find_layer(int(layer), int(datatype))
+    if source is None:
         continue
-    source = final.layer(info)
-    target = final.layer(db.LayerInfo(info.layer, 0))
+    target = final.layer(int(layer), 0)
     shapes = top.shapes(source)
     copied += shapes.size()
     top.shapes(target).insert(shapes)
-print(f"stream: {copied} pin shapes copied from datatype {pin_datatype} to 0")
+print(f"stream: {copied} pin shapes copied onto datatype 0")
+if not pin_layers:
+    print("stream: the layer map names no pin layers")
+    errors += 1
 
 final.write(args.out)
 sys.exit(1 if errors else 0)

@@ -4,3 +4,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003-first-placement,global route,79.8,0,16.4,0,,41349,placed 108.6 ps WNS; 166148 cells; die 362.61 x 226.80 um
 004-port-reference,trial tree,,,,,,,host0_ready budget starts 8 ps from the mean clock arrival; bare-clock case fails
 005-area-mapping,synth,,,,,,,whole design 155987 cells with the speed script and 140898 with area mapping
+010-clock-tree-builder,cts,63.9,0,-70.7,,,,stopped in hold repair (RSZ-0060) after 36108 buffers; registers 367 to 456 ps at SS on placement RC with SLVT buffers
+011-first-route,global route,8.8,0,-13.0,0,,,detailed route stopped (DRT-0255): SRAM pins 30 nm off the M4 tracks; 13917 hold buffers at global route

@@ -13,11 +13,8 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {CLOCK_ODB} {
-    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-        fail "cannot read the database ([expr {[info exists ::env($name)] ? $::env($name) : "$name unset"}])"
-    }
-}
+if {![info exists ::env(CLOCK_ODB)]} { fail "CLOCK_ODB names no database" }
+if {![file readable $::env(CLOCK_ODB)]} { fail "cannot read $::env(CLOCK_ODB)" }
 
 if {[info exists ::env(CLOCK_CORNER)]} {
     set corner $::env(CLOCK_CORNER)
@@ -27,7 +24,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
     # one corner's libraries
     source $platform_dir/liberty_suppressions.tcl
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                        SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
             read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
@@ -52,7 +49,8 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     # sinks: register clock pins, clock gates left out, and every SRAM clock pin
     set registers {}
     foreach pin [all_registers -clock_pins] {
-        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $pin }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match ICG* $master] && $master ne $sram_master} { lappend registers $pin }
     }
     set srams [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"]
     set sram_count [llength [get_cells -filter "ref_name == $sram_master" *]]
@@ -61,6 +59,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
     # latency of the rising edge at each sink, midway between its early and late arrival
     set unclocked {}
+    set latencies {}
     foreach group {registers srams} {
         set times($group) {}
         foreach pin [set $group] {
@@ -70,25 +69,28 @@ if {[info exists ::env(CLOCK_CORNER)]} {
                 lappend unclocked [get_full_name $pin]
                 continue
             }
-            lappend times($group) [expr {($late + $early) / 2}]
+            set latency [expr {($late + $early) / 2}]
+            lappend times($group) $latency
+            lappend latencies [list $latency [get_full_name $pin]]
         }
     }
     if {[llength $unclocked]} { fail "$label: [llength $unclocked] sinks unclocked, first [lindex $unclocked 0]" }
 
-    set all [concat $times(registers) $times(srams)]
-    set insertion [tcl::mathfunc::max {*}$all]
-    set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
+    set latencies [lsort -real -index 0 $latencies]
+    lassign [lindex $latencies 0] earliest earliest_pin
+    lassign [lindex $latencies end] insertion latest_pin
+    set skew [expr {$insertion - $earliest}]
     puts [format "CLOCK %s: insertion %.1f ps, skew %.1f ps, %d registers %.1f to %.1f ps, %d SRAMs %.1f to %.1f ps" \
         $label $insertion $skew [llength $times(registers)] [tcl::mathfunc::min {*}$times(registers)] \
         [tcl::mathfunc::max {*}$times(registers)] [llength $times(srams)] [tcl::mathfunc::min {*}$times(srams)] \
         [tcl::mathfunc::max {*}$times(srams)]]
     set failed 0
     if {$insertion > $insertion_limit} {
-        puts [format "FAIL %s: insertion %.1f ps over %.0f ps" $label $insertion $insertion_limit]
+        puts [format "FAIL %s: insertion %.1f ps over %.0f ps at %s" $label $insertion $insertion_limit $latest_pin]
         set failed 1
     }
     if {$skew > $skew_limit} {
-        puts [format "FAIL %s: skew %.1f ps over %.0f ps" $label $skew $skew_limit]
+        puts [format "FAIL %s: skew %.1f ps over %.0f ps from %s to %s" $label $skew $skew_limit $earliest_pin $latest_pin]
         set failed 1
     }
     exit $failed

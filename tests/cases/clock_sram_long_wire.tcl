@@ -1,4 +1,4 @@
-# expect: skew
+# expect: skew .* to g_port.1..u_dest_queue.u_queue_ram.u_sram/clk
 # the clock wire of port 1's SRAM is rerouted as a 170 um loop down to the south edge and back on M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,7 +10,7 @@ lassign [$driver getAvgXY] -> x0 y0
 lassign [$load getAvgXY] -> x1 y1
 set turn [expr {[[$block getDieArea] yMin] + 2 * $dbu}]
 
-odb::dbWire_destroy [$net getWire]
+if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
