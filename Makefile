@@ -4,7 +4,7 @@ THREADS ?= 8
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: lint bench ci model xcheck signoff
+.PHONY: lint bench ci model xcheck xcheck-selftest signoff depth-sweep depth-sweep-selftest
 
 lint:
 	verilator --lint-only -Wall --top-module p2pr $(RTL) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram7_64x256.sv
@@ -21,14 +21,30 @@ xcheck:
 ci:
 	scripts/ci.sh
 
-# the whole build to GDS, the sign-off run and the project's own checks; any failure stops it
-signoff: finish
-	scripts/reset_xcheck.sh
+# the line-rate stream at every staging depth
+depth-sweep:
+	scripts/depth_sweep.sh
+
+depth-sweep-selftest: depth-sweep
+	scripts/depth_sweep_selftest.sh
+
+# the whole build to GDS, then the project's checks and the sign-off run, which all run even when one fails
+SIGNOFF_CHECKS := xcheck xcheck-selftest check-floorplan-selftest check-clock check-clock-selftest \
+  check-port-reference-selftest check-cells-selftest scan-shift-selftest depth-sweep-selftest
+
+xcheck-selftest:
 	scripts/reset_xcheck_selftest.sh
-	$(MAKE) check-floorplan-selftest
-	$(MAKE) check-clock-selftest
-	$(MAKE) check-port-reference-selftest
-	signoff run signoff/p2pr.toml
+
+signoff: finish
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== signoff run"; \
+	signoff run signoff/p2pr.toml || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 include flow/flow.mk
 

@@ -1,4 +1,4 @@
-include = "signoff/p2pr.limits.toml"
+include = ["signoff/p2pr.limits.toml", "signoff/p2pr.power.toml"]
 design = "design.json"
 
 [files]
