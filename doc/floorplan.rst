@@ -160,8 +160,7 @@ the band's edge, the pairing registers and the SRAM sit together. South SRAMs
 are in the west halves of their slices and are mirrored (MY), so their M4
 pins face east into the slice. North SRAMs are in the east halves, unmirrored
 (R0), with their pins facing west. Each is set in from its slice boundary by
-a quarter of the width left over, 5.15 µm, and snapped to the site and row
-grid.
+a quarter of the width left over, 5.15 µm, and snapped to the site grid.
 
 .. list-table::
    :header-rows: 1
@@ -172,12 +171,12 @@ grid.
      - Pin channel
    * - 0, 1, 2, 3
      - MY
-     - (6.210, 39.150), (93.312, 39.150), (180.414, 39.150), (267.570, 39.150)
+     - (6.210, 39.120), (93.312, 39.120), (180.414, 39.120), (267.570, 39.120)
      - east side
    * - 4, 5, 6, 7
      - R0
-     - (49.788, 140.670), (136.890, 140.670), (223.992, 140.670),
-       (311.094, 140.670)
+     - (49.788, 140.688), (136.890, 140.688), (223.992, 140.688),
+       (311.094, 140.688)
      - west side
 
 All 521 signal pins of an SRAM lie on one M4 edge at the 0.048 µm track pitch,
@@ -187,6 +186,11 @@ the hold buffers that the SRAM inputs need. Each SRAM has a 2 µm halo in which
 the rows are cut. The rows beside an SRAM end in tap cells, and taps stand
 25 µm apart in every row, so no cell is more than 12.5 µm from a tap along
 its row, within the kit's 30 µm.
+
+On the row grid the pin centres fall between two M4 tracks, and the detailed
+router then finds no access to them (run 011). Each SRAM is therefore moved
+away from the band until its pins lie on the tracks, 30 nm down for the south
+SRAMs and 18 nm up for the north ones, which gives the corners in the table.
 
 Power grid
 ----------
@@ -296,9 +300,17 @@ list is cut into 16 chains of equal length. Each slice therefore holds about
 two chains, and the centre, host and configuration flops join the chains of
 the slice whose area they were placed in. ``scan_in[k]`` drives the first SI
 of chain k and the last QN drives ``scan_out[k]``, in place of the RTL's tie.
-SDFH has only QN, so the data inverts at every flop along a chain. The order
-of each chain is written to ``build/flow/scan_chains.txt`` for the shift
-simulation.
+SDFH has only QN, so the data inverts at every flop along a chain.
+
+Once the clock tree is built, each chain is reordered by clock leaf. A chain
+keeps its flops, its ports and its length, but the flops that share a leaf net
+now follow one another, and the leaf groups keep the order in which they first
+appeared along the serpentine. A shift path inside one leaf has no uncommon
+clock path and needs no hold buffer. On run 013 this cut the leaf changes
+along the chains from 34,029 to 5,454, and the hold buffers of the tree stage
+from 32,422 (run 011, chains by location only) to 18,334. The final order is
+written to ``build/flow/scan_chains.txt``, which the shift simulation takes
+as its reference.
 
 Results
 -------

@@ -187,13 +187,15 @@ on two threads.
      - R5, reset
    * - ``+test=errors``
      - Each framing case on all eight ports at once, read and cleared before
-       the next: a beat without ``sop``, a packet cut by ``sop``, 19-beat
-       TLPs, length mismatches both ways, Length 0 and a TD mismatch. Then
+       the next: 80 beats in a row without ``sop`` (more than the staging
+       rows at any depth), a packet cut by ``sop``, 19-beat TLPs, length
+       mismatches both ways, Length 0 and a TD mismatch. Then
        one case on each port, a dropped write ahead of a host TLP, 18-beat
        writes with TD set to a peer and to host, stray acks on three ports,
        and random traffic with 30% errors.
      - ``FRAMING_ERROR`` = FF after each case, then 7F and ``ACK_ERROR`` =
-       49, cleared in parts
+       49, cleared in parts, and no ingress stall in the 80 beats without
+       ``sop``, since a dropped beat holds no staging row
      - R7, S1
    * - ``+test=saturate``
      - Source 0 sends 70 writes to port 2 while port 2's link withholds its
@@ -233,7 +235,10 @@ on two threads.
 Results
 -------
 
-On the RTL of this checkout (``STAGE_DEPTH`` 1) every run passes.
+On the RTL of this checkout (``STAGE_DEPTH`` 1) every run passes. The
+coverage and mutant figures come from
+``signoff run signoff/p2pr.toml --only coverage,mutants``, and the one
+surviving mutant is described under Not checked.
 
 .. list-table::
    :header-rows: 1
@@ -283,13 +288,59 @@ follows.
   and an ack or ``eop`` transfer counts only from the cycle after it is seen
   at the pins.
 
+Staging depth sweep
+-------------------
+
+``make depth-sweep`` (``scripts/depth_sweep.sh``) builds the bench once for
+each ``STAGE_DEPTH`` from 1 to 4, with the depth set on the ``dut`` instance
+of a copy of the bench, and runs the workload and rate streams. It reads the
+row count back from the simulation (18 × depth + 6), ``pair_cycles`` from the
+workload run and the ingress stalls of sources 0 to 2 from the rate run, and
+fails on a failed run, a missing figure or ``pair_cycles`` over 100.
+``make depth-sweep-selftest`` feeds it a limit of 21 cycles and a log with the
+figure removed, and both must fail.
+
+.. list-table:: Depth sweep on this checkout's RTL
+   :header-rows: 1
+
+   * - Depth
+     - Rows
+     - pair_cycles
+     - Ingress rate, sources 0 to 2
+   * - 1
+     - 24
+     - 77
+     - 100%
+   * - 2
+     - 42
+     - 77
+     - 100%
+   * - 3
+     - 60
+     - 77
+     - 100%
+   * - 4
+     - 78
+     - 77
+     - 100%
+
+The sweep shows no depth dependence. ``pair_cycles`` is set by the 40-cycle
+ack delay of the workload rather than by staging space, and the rate stream
+stalls at none of the depths, so the sweep would not yet reveal a fault that
+only a shallow staging buffer exposes.
+
 Not checked
 -----------
 
 The bench does not check that a flag set and cleared in the same cycle stays
 set, since the cycle in which the unit sets a flag is not given at the pins.
-``scan_out`` is not checked. The line rate at depths other than the RTL's
-default is left to a project script. How much free queue space the arbiter
+``scan_out`` is not checked by the bench; the scan shift simulation of the
+final netlist covers the chains. How much free queue space the arbiter
 waits for before a grant is seen at the pins only as a few cycles of delay
 near a full queue, which the beats held in the egress buffers hide, so a fit
-compare that asks for two more beats than needed passes.
+compare that asks for two more beats than needed passes. A trial with that
+fault in the arbiters of peers 2 and 7, for every source, passed all twelve
+runs. The surviving mutant of the sign-off draw is such a fault, but in the
+compare for source 7 in the arbiter of peer 7. No input reaches it, because a
+source never requests its own port (Interface document, section Routing),
+and it is therefore redundant logic rather than a gap in the bench.

@@ -1517,9 +1517,12 @@ module p2pr_tb;
 
   task automatic send_bad(int s, int bad_case);
     logic [43:0] page;
+    int burst = 80;
     page = peer_page((s + 1 + bad_case) % PORTS);
     case (bad_case)
-      0: push_beat(s, random_beat(), 1'b0, 1'b1, 0);
+      // more beats than the staging rows at any depth, so a beat that keeps its row stalls the port
+      0: for (int k = 0; k < burst; k++)
+           push_beat(s, random_beat(), 1'b0, chance(50), 0);
       1: send_open(s, page, 5);
       2: send_tlp(s, FMT_3DW_DATA, TYPE_COMPLETION, 1'b0, 72, host_page(), 19, 0);
       3: send_tlp(s, FMT_4DW_DATA, TYPE_MEMORY, 1'b0, 72, page, 0, 0);
@@ -1541,11 +1544,17 @@ module p2pr_tb;
     // each framing case on every port alone
     for (int c = 0; c < cases; c++) begin
       for (int s = 0; s < loop_ports; s++) begin
+        rate_watch[s] = c == 0;
         send_bad(s, c);
         send_write(s, peer_page((s + 2) % PORTS), 4, 1'b0, 0);
       end
       wait_drain(3000);
       wait_cycles(FLAG_SETTLE + 4);
+      for (int s = 0; s < loop_ports; s++) begin
+        if (rate_watch[s] && stall_count[s] != 0)
+          fail($sformatf("ingress%0d stalled %0d cycles in a burst of beats without sop", s, stall_count[s]));
+        rate_watch[s] = 1'b0;
+      end
       if (framing_flags != 8'hFF)
         fail($sformatf("the bench expected every framing flag after case %0d, has %h", c, framing_flags));
       cfg_read(FRAMING_ERROR);
