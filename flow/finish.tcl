@@ -3,6 +3,32 @@ set ::clock_tree_built 1
 load_stage $flow_out/6_route.odb
 
 set db [ord::get_db]
+set block [ord::get_db_block]
+
+# tie cells that drive nothing
+# Stitching takes scan_out off the RTL's tie, which stays behind on a net of the port's name, and the netlist
+# would then show that port with two drivers.
+set dead_ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set loaded 1 }
+    }
+    if {$loaded} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr dead_ties
+}
+puts "finish: $dead_ties tie cells without a load removed"
 
 # fill every row, taps kept, each gap with the threshold voltage of its neighbours
 set fillers {}

@@ -81,7 +81,7 @@ check-floorplan-cases:
 	  echo "$$(basename $$case): failed on $$expect as expected"; \
 	done
 
-.PHONY: cts groute route finish check-clock check-clock-selftest check-port-reference check-port-reference-selftest
+.PHONY: cts groute route eco finish check-clock check-clock-selftest check-port-reference check-port-reference-selftest
 
 CLOCK_CASES := $(sort $(wildcard $(PROJECT_DIR)/tests/cases/clock_*.tcl))
 CLOCK_TIMEOUT := timeout 3600
@@ -100,6 +100,15 @@ route: groute
 	@$(STAGE) $(FLOW_OUT)/6_route.key $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/logs/6_route.log \
 	  -- $(FLOW_OUT)/6_1_grt.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/route.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/route.tcl
+
+# repair on extracted parasitics of the routed database, and an incremental route; not yet ahead of finish
+eco: route
+	@$(STAGE) $(FLOW_OUT)/6_eco.key $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/logs/6_eco.log \
+	  -- $(FLOW_OUT)/6_route.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/extract.tcl \
+	     $(PROJECT_DIR)/flow/eco.tcl \
+	  -- sh -c 'env $(FLOW_ENV) EXTRACT_ODB=$(FLOW_OUT)/6_route.odb EXTRACT_SPEF=$(FLOW_OUT)/6_route.spef \
+	       $(OPENROAD) $(PROJECT_DIR)/flow/extract.tcl && \
+	     env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/eco.tcl'
 
 finish: route
 	@$(STAGE) $(FLOW_OUT)/6_final.key $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/logs/6_final.log \
@@ -175,3 +184,15 @@ check-cells-selftest: check-cells
 power-sources: pdn
 	env $(FLOW_ENV) POWER_ODB=$(FLOW_OUT)/3_pdn.odb POWER_OUT=$(PROJECT_DIR)/signoff/p2pr.power.toml \
 	  $(CHECK_TIMEOUT) $(OPENROAD) $(PROJECT_DIR)/scripts/power_sources.tcl
+
+.PHONY: scan-shift scan-shift-selftest
+
+SCAN_ENV = FLOW_HOME=$(FLOW_HOME) SCAN_THREADS=8 SCAN_NETLIST=$(FLOW_OUT)/6_final.v SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt
+
+# every chain shifted through the final netlist, against the list that stitching and reordering wrote
+scan-shift: finish
+	env $(SCAN_ENV) SCAN_WORK=$(BUILD_DIR)/scan-shift $(PROJECT_DIR)/scripts/scan_shift_check.sh
+
+# each case must make the check fail with its own message
+scan-shift-selftest: scan-shift
+	env $(SCAN_ENV) SCAN_CASES_WORK=$(BUILD_DIR)/scan-shift-cases $(PROJECT_DIR)/scripts/scan_shift_selftest.sh

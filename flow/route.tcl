@@ -6,6 +6,22 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 file mkdir $flow_out/reports
 
+# trunk rule at default width
+# With double width the router cannot keep the trunk's wires rectangular where they meet vias and narrower
+# pins, since every layer is RECTONLY, and the first route of run 013 kept about 300 such markers on M4 to M6
+# through its later passes. The trunk keeps its double spacing.
+create_ndr -name clock_trunk_spacing -spacing {M4:M7 *2}
+set spacing_rule [$block findNonDefaultRule clock_trunk_spacing]
+set trunk 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        $net setNonDefaultRule $spacing_rule
+        incr trunk
+    }
+}
+puts "route: clock_trunk_spacing on $trunk nets"
+
 # antennas
 # The kit's technology LEF has no antenna rules and its libraries no diode cell (GRT-0246), so repair_antennas has
 # nothing to do and is not run. The check still runs after detailed route.

@@ -1,5 +1,6 @@
 include = ["signoff/p2pr.limits.toml", "signoff/p2pr.power.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/results/asap7/p2pr/base/1_2_yosys.v"
