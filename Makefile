@@ -48,6 +48,6 @@ signoff: finish
 
 include flow/flow.mk
 
-# the README's picture, reduced from the placement stage's
-doc/layout.png: build/flow/reports/4_place.png
-	convert $< -colors 32 -resize 480x $@
+# the README's picture, reduced from the finishing stage's
+doc/layout.png: build/flow/reports/6_final.png
+	convert $< -colors 32 -resize 640x $@

@@ -254,10 +254,13 @@ There is one clock domain. The staging rows, the configuration registers and
 the queues' pairing registers are clock gated, and every gate whose registers
 have a reset value has the reset ORed into its enable, so the synchronous
 reset reaches them. The tree is built by the tool's tree builder from the west
-pin, with the clock wire RC of M5, a large root buffer, and double width and
-spacing on the upper trunk. Each SRAM clock pin is disconnected before tree
+pin, with the clock wire RC of M5, a large root buffer, and double spacing on
+the upper trunk. The trunk is not widened, because double-width wires break
+the kit's rule that every shape is a rectangle where they meet vias and
+narrower pins (run 013). Each SRAM clock pin is disconnected before tree
 building, then driven by its own buffer off the nearest tap and balanced
-before timing repair. Clock buffers and flops are LVT. The first closure aims
+before timing repair. Flops are LVT, and the clock buffers are SLVT because
+the insertion delay needs them (run 010). The first closure aims
 at 300 ps of insertion delay, because the kit update adds capacitance to the
 leaf wiring and the ECO cannot rebuild the tree.
 
@@ -289,8 +292,8 @@ enable. The SRAMs are outside the chains.
 Threshold voltages
 ------------------
 
-Flops and clock buffers are LVT, and logic is LVT and RVT. SLVT is used only
-where repair needs it, at most 35% of instances.
+Flops are LVT, logic is LVT and RVT, and clock buffers are SLVT. SLVT is used
+elsewhere only where repair needs it, at most 35% of instances.
 
 Kit update
 ----------

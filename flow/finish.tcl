@@ -43,6 +43,8 @@ global_connect
 
 write_stage $flow_out/6_final.odb
 write_def $flow_out/6_final.def
+save_image -width 960 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $flow_out/reports/6_final.png
 
 # netlist without fill and taps
 set physical {}

@@ -6,3 +6,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 005-area-mapping,synth,,,,,,,whole design 155987 cells with the speed script and 140898 with area mapping
 010-clock-tree-builder,cts,63.9,0,-70.7,,,,stopped in hold repair (RSZ-0060) after 36108 buffers; registers 367 to 456 ps at SS on placement RC with SLVT buffers
 011-first-route,global route,8.8,0,-13.0,0,,,detailed route stopped (DRT-0255): SRAM pins 30 nm off the M4 tracks; 13917 hold buffers at global route
+013-chains-by-leaf,cts,61.6,0,4.3,,,44932,chains reordered by clock leaf: 18334 hold buffers (32422 in run 011); registers 375 to 457 ps late at SS on placement RC
+013-chains-by-leaf,global route,35.6,0,-6.0,0,,44963,clock on M7 RC estimate 337 to 399 ps; clock nets on M6-M7 alone did not clear global-route overflow
+013-chains-by-leaf,route,,,,,0,44963,double-width trunk stalled at about 300 RECTONLY markers; double spacing only routed clean in 98 min
+013-chains-by-leaf,final,45.2,0,-12.9,,0,44963,extracted; clock insertion SS 396.6 TT 321.3 FF 285.2 ps; skew 66.5 62.1 61.7 ps; SLVT 2.99%; scan shift passed

@@ -9,45 +9,75 @@ outstanding to any other destination, so producer-consumer order holds
 across peers and host memory. The block is one flat hardened level in ASAP7
 with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 
-![placed p2pr](doc/layout.png)
+![routed p2pr](doc/layout.png)
 
-The picture is the placed database of run 003: the eight SRAMs of the
-destination queues, ports 0 to 3 on the south edge, 4 to 7 on the north edge,
-the host streams on the east edge and configuration, clock and scan on the
-west edge.
+The picture is the final database of run 013: the eight SRAMs of the
+destination queues, ports 0 to 3 along the south edge and 4 to 7 along the
+north edge, the crossbar band between them, the host streams on the east
+edge, and configuration, clock and scan on the west edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the ordering models and
-the flow through placement and a trial global route exist at full size. The
-clock tree, detailed routing, GDS and the full `signoff run` are not finished,
-so every timing figure below is on ideal clocks. The clock-tree, routing and
-finishing stages (`make cts route finish`) and the clock measurement script
-are written but not yet run through, so nothing after placement is claimed.
-The RTL is not frozen. The figures come from commit e769840 and the runs
-named in the table.
+The design is **not signed off**. The full-size netlist has been taken through
+every stage to a routed database with no router marker, a GDS and extracted
+timing (run 013, `make finish`), and `signoff run signoff/p2pr.toml` has been
+run on it in both modes. The misses are listed below and in
+`signoff/pending`; the largest are the SS clock insertion delay, small hold
+misses at the fast corner, and the instance count.
+
+### RTL freeze
+
+The RTL is frozen at commit 3ccd36c, the last commit that changed `rtl/`.
+The outline is 362.61 × 226.80 µm (82,240 µm²), with a core of
+360.45 × 224.64 µm. From here on an RTL change needs a reason from a report,
+a review finding or a failing test.
+
+### Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | WNS +108.6 ps placed, +79.8 ps at global route, ideal clocks | 003 |
-| hold | 10 ps uncertainty | +16.2 ps placed, ideal clocks | 003 |
-| scan shift | 10 ns, 16 chains | 16 chains of 2,788 or 2,789 flops stitched; shift not simulated yet | 003 |
-| clock insertion and skew | 350 ps, 80 ps | not built in the committed flow; trial trees read about 390 to 530 ps of insertion at SS | 004 |
-| instances | about 50,000 (ceiling 100,000) | 165,311 after synthesis at `STAGE_DEPTH` 1 | 001 |
-| outline | 1.6:1 at 50% | 362.61 × 226.80 µm, 49.96% at floorplan | 003 |
-| pin edges and order | as planned | floorplan check passed | 003 |
-| signal layers | M1 to M7 | global route uses M2 to M7, overflow 0 | 003 |
-| SLVT share | at most 35% | 0% (LVT and RVT only so far) | 003 |
-| static IR drop | 3% per rail | not measured | |
-| peer and host write pair | at most 100 cycles | 77 | bench `test=workload` |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | setup WNS +45.2 ps at the slow corner and +263.5 ps at the fast one, extracted in the flow | 013 |
+| hold | 10 ps and 40 ps uncertainty | -0.2 ps at the slow corner and -12.9 ps at the fast one, extracted in the flow | 013 |
+| clock insertion delay | 350 ps at every corner | 396.6 ps at SS, 321.3 at TT, 285.2 at FF, SRAM clock pins included | 013 |
+| clock skew | 80 ps at every corner | 66.5 ps at SS, 62.1 at TT, 61.7 at FF | 013 |
+| scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 013 |
+| instances | about 50,000, sign-off ceiling 1.5 × 100,000 | 151,840 cells besides buffers and ties after synthesis; 198,938 instances after the tree stage, taps and SRAMs included | 013 |
+| outline | 1.6:1 at 50% | 362.61 × 226.80 µm, 49.96% at the floorplan, 56% routed | 013 |
+| pin edges and order | as planned | floorplan check passed on the placed database | 013 |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, 0 antenna violations | 013 |
+| SLVT share | at most 35% of instances | 2.99%, all clock buffers; no SLVT flop | 013 |
+| static IR drop | 3% per rail | @@IR@@ | 013 |
+| DRC | the kit's deck, no class beyond a stock block's | 42 markers of M7's maximum horizontal width at power vias and 13 of M9's maximum width of 2 µm on the 16 µm bump straps, in 171 of 851 windows | 013 |
+| LVS | every pin and port on its net | passed (wiring traced to the cells' pins; the kit has no device deck) | 013 |
+| peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 | bench `test=workload` |
 | flush ack to released host beat | at most 5 cycles | 4 | bench `test=release` |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 013 |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 013 |
 
-The instance count is the main open item. The plan counted 27,000 flops at
-depth 1, and the RTL has 44,622, most of them in the staging rows, the queue
-and host output buffers. Depth 1 is the depth nearest the 50,000 target, but
-even there the netlist holds about 152,000 cells besides synthesis buffers,
-over the sign-off's allowance of 1.5 times the locked 100,000. An area-oriented mapping saves only 10% (run 005). The other open
-items are in the run table and in the closing paragraphs of each run record.
+The open items, each with its figure in `signoff/pending`:
+
+- The clock insertion delay misses 350 ps at SS by 47 ps. The wire from the
+  west pin to the die centre and eight to ten SLVT buffers on the builder's
+  H-tree set it, and none of the builder's settings tried in runs 010 and 013
+  helped beyond SLVT buffers. Clock trunks on M7 would save 40 to 57 ps
+  (estimate), which needs a per-net layer range that the flow lacks, and
+  fewer stages (the Clock tree document, Open items).
+- Hold misses of up to 12.9 ps at the fast corner on a few short paths. The
+  post-route repair stage (`make eco`) is written and has not been run.
+- The kit's deck allows M9 no wider than 2 µm, and the plan's 16 µm bump
+  straps break it; the straps under each bump must be split into narrower
+  ones. M7 carries 42 markers of its maximum width at the power grid's via
+  stacks.
+- The instance count is 1.2% over the sign-off's ceiling. The plan counted
+  27,000 flops at depth 1 and the RTL has 44,622; the area-oriented mapping
+  of run 005 would bring the count under the ceiling and is not yet in the
+  flow.
+- The full `signoff run` of run 013 had not finished every check when this
+  work landed; the checks it had not reached stand in `signoff/pending`.
+- The non-posted side queue (design review S3) is not built; the
+  Integration notes give the rule that the fabric must keep.
+- One mutant survives (port 7's arbiter fit compare for source 7), which no
+  input can reach, since no window decoder returns its own port.
 
 ## Tools
 
@@ -62,16 +92,27 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as CI runs them: lint, `signoff` lock, design, bench, coverage and mutants, the four-state reset check and its failing case, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check's failing cases |
-| `make signoff` | the whole build to GDS, the project's checks and the full `signoff run`; it stops at the first failure, which today is the unfinished clock-tree stage |
+| `make signoff` | the whole build to GDS, then every project check below and the full `signoff run`; all of them run, and the failures are listed at the end |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | `signoff run` of the bench alone |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth floorplan pdn place grt` | the flow stages, each writing a database under `build/flow`, rebuilt when the content of its inputs changes |
-| `make check-floorplan-selftest` | floorplan, pin, macro and scan checks on the placed database, and their failing cases |
+| `make synth floorplan pdn place cts groute route finish` | the flow stages, each writing a database under `build/flow`, rebuilt when the content of its inputs changes |
+| `make check-floorplan-selftest` | utilization, floorplan, pin side and order, macro and scan checks on the placed database, and their failing cases |
+| `make check-clock-selftest` | insertion delay and skew at SS, TT and FF in both modes on the final database, and the cases that must fail |
 | `make check-port-reference-selftest` | port budgets against the mean clock arrival on the clock-tree database, and the bare-clock case that must fail |
+| `make check-cells-selftest` | threshold-voltage shares and SLVT flops on the final database, and the cases that must fail |
+| `make scan-shift-selftest` | a shift through all 16 chains of the final netlist against the chain list, and the cases that must fail |
+| `make depth-sweep-selftest` | the workload and rate streams at `STAGE_DEPTH` 1 to 4 (design review R2), and the cases that must fail |
+| `make power-sources` | writes the bump feed points of `signoff/p2pr.power.toml` from the power grid |
 
-A cold `make ci` took 28 minutes on this machine, over the 20-minute aim.
+`signoff` itself measures timing, routing, DRC, LVS, power and drop. The
+project's own scripts cover only what it does not: the scan shift, the
+four-state reset simulation, clock insertion and skew, utilization, SLVT
+share, pin sides and order, and the depth sweep. No item of the command is open as a fault of the tool.
+
+A cold `make ci` took 30 minutes on this machine, over the
+20-minute aim.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
@@ -81,5 +122,6 @@ checkout. Everything in it is rebuilt from committed files.
 The documents in `doc/` are written as a reference manual: Specification
 (the design, its targets and sizes), Interface (what is seen at the ports and
 registers), Microarchitecture (the unit boundaries), Floorplan (die, pins,
-SRAMs and power grid), Ordering model, Verification (the test plan), Design
-review and Integration notes. Runs are recorded in `runs/`.
+SRAMs, power grid and scan chains), Clock tree, Ordering model, Verification
+(the test plan), Design review and Integration notes. Runs are recorded in
+`runs/`.
