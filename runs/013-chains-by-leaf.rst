@@ -184,3 +184,58 @@ insertion delay misses 350 ps at SS only::
 The shift mode gave the same figures. The hold misses left at the fast
 corner are a few short paths of up to 12.9 ps; the post-route repair stage
 (``make eco``) is written for them and was not run in this run.
+
+Sign-off
+--------
+
+``signoff run signoff/p2pr.toml -j 8 --record`` was started on the final
+database while the project's checks ran beside it. After 53 minutes the
+machine's out-of-memory killer stopped it, when the command held 22 GB and
+two ``--only`` runs and the clock self-test shared the machine, so it
+recorded nothing. The checks it had judged by then::
+
+    PASS  lock, design, bench, coverage, mutants
+    OPEN  size         1 of 2 items passed, 50 s
+            fail cells: 1.5184e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    pass, apart from their stale pending rows: gatesim (final netlist included), equiv, rtl,
+          structure, antenna, crossings, grid, placement, macros, lvs, power
+
+Runs with ``--only`` on the same database gave the drop and the DRC misses::
+
+    Worstcase IR drop: 1.21e-02 V     Percentage drop  : 1.73 %     (VDD)
+    Worstcase IR drop: 9.60e-03 V     Percentage drop  : 1.37 %     (VSS)
+    fail rule/M7.W.2: 42 of 'Max. horizontal width of M7 : 640nm' at (181.31, 100.98) ...
+    fail rule/M9.W.5: 13 of 'Max. width of M9 : 2000nm' at (118.81, 113.40) ...
+
+The deck allows M9 no wider than 2 µm, so the plan's 16 µm strap under each
+bump must become several narrower straps. The M7 markers sit at the power
+grid's via stacks and were not yet traced further.
+
+The stopped run had written its timing reports for every corner and mode but
+shift at TT. They carry no verdict, and read as follows.
+
+.. list-table:: From the stopped run's timing reports
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Slew misses
+   * - SS
+     - +30.5
+     - +6.9
+     - 70, worst 416 ps against 320 ps
+   * - TT
+     - +171.8
+     - +1.0
+     -
+   * - FF
+     - +251.0
+     - -12.9
+     - 0
+
+The project's checks on the same database: the scan shift passed through all
+16 chains; its three cases, the clock check's two cases, and the cell check's
+two cases failed as they must; SLVT is 2.99% of the standard cells. Not run
+in this run: the post-route repair stage, and the full sign-off run to its
+end.

@@ -20,10 +20,11 @@ edge, and configuration, clock and scan on the west edge.
 
 The design is **not signed off**. The full-size netlist has been taken through
 every stage to a routed database with no router marker, a GDS and extracted
-timing (run 013, `make finish`), and `signoff run signoff/p2pr.toml` has been
-run on it in both modes. The misses are listed below and in
-`signoff/pending`; the largest are the SS clock insertion delay, small hold
-misses at the fast corner, and the instance count.
+timing (run 013, `make finish`). `signoff run signoff/p2pr.toml` was started
+on it in both modes and stopped by the out-of-memory killer before its last
+checks, as the open items below say. The misses are listed below and in
+`signoff/pending`; the largest are the SS clock insertion delay, DRC on the
+M9 bump straps, small hold and slew misses, and the instance count.
 
 ### RTL freeze
 
@@ -37,7 +38,9 @@ a review finding or a failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.25 ns | setup WNS +45.2 ps at the slow corner and +263.5 ps at the fast one, extracted in the flow | 013 |
-| hold | 10 ps and 40 ps uncertainty | -0.2 ps at the slow corner and -12.9 ps at the fast one, extracted in the flow | 013 |
+| setup in sign-off | not negative | +30.5 ps at SS in func; shift TT not reached | 013, stopped run's reports |
+| hold | not negative | -12.9 ps at FF in both modes, +1.0 ps at TT, +6.9 ps at SS | 013, stopped run's reports |
+| slew | Liberty's and the SDC's limits | 70 misses at SS, worst 416 ps against 320 ps; none at FF | 013, stopped run's reports |
 | clock insertion delay | 350 ps at every corner | 396.6 ps at SS, 321.3 at TT, 285.2 at FF, SRAM clock pins included | 013 |
 | clock skew | 80 ps at every corner | 66.5 ps at SS, 62.1 at TT, 61.7 at FF | 013 |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 013 |
@@ -46,7 +49,7 @@ a review finding or a failing test.
 | pin edges and order | as planned | floorplan check passed on the placed database | 013 |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, 0 antenna violations | 013 |
 | SLVT share | at most 35% of instances | 2.99%, all clock buffers; no SLVT flop | 013 |
-| static IR drop | 3% per rail | @@IR@@ | 013 |
+| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV) and 1.37% on VSS (9.6 mV), 35 bumps a rail | 013 |
 | DRC | the kit's deck, no class beyond a stock block's | 42 markers of M7's maximum horizontal width at power vias and 13 of M9's maximum width of 2 µm on the 16 µm bump straps, in 171 of 851 windows | 013 |
 | LVS | every pin and port on its net | passed (wiring traced to the cells' pins; the kit has no device deck) | 013 |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 | bench `test=workload` |
@@ -72,8 +75,18 @@ The open items, each with its figure in `signoff/pending`:
   27,000 flops at depth 1 and the RTL has 44,622; the area-oriented mapping
   of run 005 would bring the count under the ceiling and is not yet in the
   flow.
-- The full `signoff run` of run 013 had not finished every check when this
-  work landed; the checks it had not reached stand in `signoff/pending`.
+- The full `signoff run` of run 013 was stopped by the machine's
+  out-of-memory killer after 53 minutes, while the command held 22 GB and
+  other runs shared the machine. By then it had passed lock, design, bench,
+  coverage, mutants, gatesim (the final netlist included), equivalence, RTL
+  match, structure, antenna, crossings, grid, placement, macros, LVS and
+  power. Runs of `--only` on the same database passed IR drop and gave the
+  DRC misses. The timing figures in the table are read from its timing
+  reports, which it had written for every corner and mode but shift at TT,
+  and carry no verdict. The checks it did not reach stand in
+  `signoff/pending`.
+- Slew misses at SS on 70 pins, mostly inputs of the placement stage's
+  repeaters, which the post-route repair stage is also meant to take.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
@@ -104,6 +117,7 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make check-cells-selftest` | threshold-voltage shares and SLVT flops on the final database, and the cases that must fail |
 | `make scan-shift-selftest` | a shift through all 16 chains of the final netlist against the chain list, and the cases that must fail |
 | `make depth-sweep-selftest` | the workload and rate streams at `STAGE_DEPTH` 1 to 4 (design review R2), and the cases that must fail |
+| `make eco` | repair on the routed database's extracted parasitics and an incremental route, written and not yet run; `finish` reads the routed database directly |
 | `make power-sources` | writes the bump feed points of `signoff/p2pr.power.toml` from the power grid |
 
 `signoff` itself measures timing, routing, DRC, LVS, power and drop. The
