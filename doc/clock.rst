@@ -106,13 +106,10 @@ not wait for the final database to pass.
 Results
 -------
 
-The routed database of run 012 has not been measured yet. The figures below
-are the same measurement on the database of the tree stage (run 011), with
-placement parasitics in place of extraction and the clock wires taken as M5,
-so they are estimates. Both modes read the same tree and gave the same
-figures.
+The final database of run 013 was measured with extracted parasitics. Both
+modes read the same tree and gave the same figures.
 
-.. list-table:: Insertion delay and skew, tree stage, placement estimate
+.. list-table:: Insertion delay and skew, final database, run 013
    :header-rows: 1
 
    * - Corner
@@ -121,26 +118,25 @@ figures.
      - Registers (ps)
      - SRAM clock pins (ps)
    * - SS
-     - 425.0
-     - 90.4
-     - 334.6 to 425.0
-     - 376.6 to 396.5
+     - 396.6
+     - 66.5
+     - 332.5 to 396.6
+     - 330.0 to 369.9
    * - TT
-     - 347.5
-     - 85.5
-     - 262.0 to 347.5
-     - 296.1 to 313.9
+     - 321.3
+     - 62.1
+     - 260.6 to 321.3
+     - 259.2 to 290.9
    * - FF
-     - 310.0
-     - 84.9
-     - 225.1 to 310.0
-     - 254.9 to 272.1
+     - 285.2
+     - 61.7
+     - 224.0 to 285.2
+     - 223.6 to 250.7
 
-The tree misses both limits at SS and the skew limit at every corner. The
-latest sinks are the registers of port 0's queue, behind the last H-tree nets
-that string up to nine leaf buffers over about 150 µm, and the earliest are
-the head registers of port 4's staging buffer, behind a clock gate on a short
-branch. The SRAM clock pins sit within the registers' spread at every corner.
+Skew meets 80 ps at every corner, and the insertion delay misses 350 ps at
+SS by 46.6 ps. The latest sink is a capture register of port 2's queue,
+behind the free-running tree, and the SRAM clock pins sit within the
+registers' spread at every corner.
 
 Open items
 ----------
