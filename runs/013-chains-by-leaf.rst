@@ -236,6 +236,42 @@ shift at TT. They carry no verdict, and read as follows.
 
 The project's checks on the same database: the scan shift passed through all
 16 chains; its three cases, the clock check's two cases, and the cell check's
-two cases failed as they must; SLVT is 2.99% of the standard cells. Not run
-in this run: the post-route repair stage, and the full sign-off run to its
-end.
+two cases failed as they must; SLVT is 2.99% of the standard cells.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/p2pr.toml -j 8 --record`` was run again on the same
+database with the machine to itself, apart from OpenROAD runs of a few GB.
+It took 2 h 39 min and peaked at 22.9 GB, of which the routing check's
+tiles and the timing audits of each mode took the last hour and a half. It
+recorded its figures in runs/signoff.csv::
+
+    SIGNOFF FAIL p2pr (not signed off): 16 passed; failed: routing, corners, parasitics, sdc,
+      constrained, exceptions, goals, record; open: size, drc, slack, clocks, electrical
+
+The eight failed checks failed only on their stale pending rows, which named
+the stopped run; nothing else failed under them, and the rows were removed.
+What remains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - size
+     - 151,840 cells against 150,000
+   * - drc
+     - M7.W.2 on 42 M7 bars, M9.W.5 on 13 M9 straps
+   * - slack
+     - hold -12.9 ps at FF in both modes, 60 of 91,612 endpoints
+   * - electrical
+     - slew at SS on 69 pins, worst 416 ps against 320 ps, one pin at TT
+   * - clocks
+     - clock-pin slew at TT of 90.1 ps against 60 ps on 17 pins
+
+The clock-pin slew is new. The 17 pins are head registers of ports 2 and 4,
+and the worst reads about 90 ps at SS, TT and FF alike, so
+the slew is in the leaf wire and not in its buffer. Setup is +30.5 ps at SS,
+power 110.1 mW, and the drop 1.73% on VDD. Not run on this database: the
+post-route repair stage.

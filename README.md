@@ -20,11 +20,12 @@ edge, and configuration, clock and scan on the west edge.
 
 The design is **not signed off**. The full-size netlist has been taken through
 every stage to a routed database with no router marker, a GDS and extracted
-timing (run 013, `make finish`). `signoff run signoff/p2pr.toml` was started
-on it in both modes and stopped by the out-of-memory killer before its last
-checks, as the open items below say. The misses are listed below and in
-`signoff/pending`; the largest are the SS clock insertion delay, DRC on the
-M9 bump straps, small hold and slew misses, and the instance count.
+timing (run 013, `make finish`), and `signoff run signoff/p2pr.toml` ran on
+it to its end in both modes. It passed 16 checks and left five open, which
+are listed below and in `signoff/pending`: the instance count, DRC in the
+power grid, small hold and slew misses, and the slew at a few register clock
+pins. The clock insertion delay at SS, which the project's own check
+measures, is also missed.
 
 ### RTL freeze
 
@@ -38,9 +39,10 @@ a review finding or a failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.25 ns | setup WNS +45.2 ps at the slow corner and +263.5 ps at the fast one, extracted in the flow | 013 |
-| setup in sign-off | not negative | +30.5 ps at SS in func; shift TT not reached | 013, stopped run's reports |
-| hold | not negative | -12.9 ps at FF in both modes, +1.0 ps at TT, +6.9 ps at SS | 013, stopped run's reports |
-| slew | Liberty's and the SDC's limits | 70 misses at SS, worst 416 ps against 320 ps; none at FF | 013, stopped run's reports |
+| setup in sign-off | not negative | +30.5 ps at SS in both modes | 013 sign-off |
+| hold | not negative | -12.9 ps at FF in both modes on 60 of 91,612 endpoints, +1.0 ps at TT, +6.9 ps at SS | 013 sign-off |
+| slew | Liberty's and the SDC's limits | 69 misses at SS, worst 416 ps against 320 ps, one at TT; none at FF | 013 sign-off |
+| clock-pin slew | 60 ps at TT | 90.1 ps on 17 of 44,622 register clock pins | 013 sign-off |
 | clock insertion delay | 350 ps at every corner | 396.6 ps at SS, 321.3 at TT, 285.2 at FF, SRAM clock pins included | 013 |
 | clock skew | 80 ps at every corner | 66.5 ps at SS, 62.1 at TT, 61.7 at FF | 013 |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 013 |
@@ -75,17 +77,10 @@ The open items, each with its figure in `signoff/pending`:
   27,000 flops at depth 1 and the RTL has 44,622; the area-oriented mapping
   of run 005 would bring the count under the ceiling and is not yet in the
   flow.
-- The full `signoff run` of run 013 was stopped by the machine's
-  out-of-memory killer after 53 minutes, while the command held 22 GB and
-  other runs shared the machine. By then it had passed lock, design, bench,
-  coverage, mutants, gatesim (the final netlist included), equivalence, RTL
-  match, structure, antenna, crossings, grid, placement, macros, LVS and
-  power. Runs of `--only` on the same database passed IR drop and gave the
-  DRC misses. The timing figures in the table are read from its timing
-  reports, which it had written for every corner and mode but shift at TT,
-  and carry no verdict. The checks it did not reach stand in
-  `signoff/pending`.
-- Slew misses at SS on 70 pins, mostly inputs of the placement stage's
+- The clock-pin slew at TT is over 60 ps on 17 head registers of ports 2
+  and 4, at up to 90.1 ps. The figure is the same at every corner, so it
+  comes from the leaf wire.
+- Slew misses at SS on 69 pins, mostly inputs of the placement stage's
   repeaters, which the post-route repair stage is also meant to take.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
