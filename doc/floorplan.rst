@@ -50,9 +50,14 @@ rows (0.27 µm), which leaves the start utilization just under 50%.
 The plan expected about 60,000 instances and a die of 281 × 176 µm at depth 1.
 The RTL maps to 2.8 times as many instances, with 44,622 flops where the plan
 counted 27,000. A trial synthesis at depth 2 gave 200,532 instances and 63,254
-flops, so depth 1 is the depth nearest 50,000 instances. Even at depth 1 the
-netlist is above the locked ceiling of 100,000 cells, which stays open in the
-run table.
+flops, so depth 1 is the depth nearest 50,000 instances.
+
+The core was fixed at RTL freeze with the netlist above, mapped by the
+platform's ABC speed script. From run 015 on, synthesis maps with one light
+ABC pass, which gives 154,100 instances and 141,223 cells besides buffers and
+ties, and 26,927.5 µm² of cells. The outline stays as frozen, so the start
+utilization is 48.6%. The floorplan stage stops if a netlist fills more than
+51% of the frozen core.
 
 Slices and crossbar band
 ------------------------
@@ -216,27 +221,43 @@ VDD and VSS form one domain. The grid is built in four levels.
      - M6
      - 0.288 µm
      - 10.8 µm
+   * - straps, upright, joining M6 to M8
+     - M7
+     - 0.288 µm
+     - 10.8 µm
    * - mesh, across, centred on the M6 straps
      - M8
      - 1.6 µm
      - 10.8 µm
-   * - mesh and supply pins, upright
+   * - mesh and supply pins, upright, four straps 4.2 µm apart under each bump column
      - M9
-     - 16 µm
+     - 1.8 µm
      - 50 µm
    * - SRAM grid over each SRAM
      - M5
      - 0.12 µm
      - 2.16 µm
 
-VDD and VSS alternate every 5.4 µm on M5, M6 and M8 and every 25 µm on M9.
-Each M9 strap lies under one column of bumps (16 µm pads at 50 µm for each
-rail), so that a bump is modelled as a line of feed points across its strap.
-M8 straps sit exactly over M6 straps of the same net and join them with via
-stacks through M7, so M7 carries no power. The M6 to M8 and M8 to M9 vias use
-cut pitches of 0.078 µm and 0.114 µm, because the default arrays break the
-kit's via spacing. Each SRAM's M4 supply pins are joined to its own M5 straps,
-which meet the core's M6 straps.
+VDD and VSS alternate every 5.4 µm on M5, M6, M7 and M8 and every 25 µm on M9.
+Each group of four M9 straps lies under one column of bumps (16 µm pads at 50
+µm for each rail), so that a bump is modelled as a line of feed points across
+its pad, one on each strap under it. The plan's single 16 µm strap under each
+pad cannot be drawn: the kit's deck allows M9 no wider than 2 µm (M9.W.5), and
+run 013's GDS broke that rule 13 times in the 171 of its 851 windows that the
+deck ran on. The four straps span 14.4 µm of the pad; pdngen drops every other
+strap when they stand 2 µm or less apart, so they stand 2.4 µm apart.
+
+M8 straps sit over M6 straps of the same net, and upright M7 straps join the
+two with a via stack at every crossing. Up to run 013 the M8 straps were joined
+straight to the M6 straps, and each stack's M7 landing became one bar along the
+whole strap (360 µm by 0.288 µm): the deck allows M7 no more than 640 nm across
+its direction (M7.W.2, all 42 bars), and the bars left M7 to signals only in
+5.4 µm pieces, so run 013 routed 1.3 mm of its 1.6 m of signal wire on M7. The
+M7 straps are 0.288 µm wide, an odd multiple of M7's 32 nm width as the deck
+asks (M7.W.3), and take about 6.5% of the M7 tracks. The M6 to M7, M7 to M8
+and M8 to M9 vias use cut pitches of 0.078, 0.078 and 0.114 µm, because the
+default arrays break the kit's via spacing. Each SRAM's M4 supply pins are
+joined to its own M5 straps, which meet the core's M6 straps.
 
 The drop is budgeted at 2% of 0.7 V (14 mV) in the mesh and 1% (7 mV) below
 it. The estimate uses 2.2 W/mm² (3.1 µA/µm²) over the whole core, the plan's
@@ -253,15 +274,15 @@ the distance between feeds.
    * - Part
      - Feed distance
      - Drop
-   * - M9 strap, 16 µm, one 50 µm column
+   * - M9 straps, four of 1.8 µm, one 50 µm column
      - 50 µm between bumps
-     - 1.1 mV
+     - 2.4 mV
    * - M8 strap, 1.6 µm, one 10.8 µm band
      - 34 µm between M9 straps
      - 1.0 mV
    * - mesh total
      -
-     - 2.1 mV (0.3%)
+     - 3.4 mV (0.5%)
    * - M5 strap, one 10.8 µm column
      - 10.8 µm between M6 straps
      - 1.9 mV
@@ -284,7 +305,7 @@ the distance between feeds.
 The pitch of 10.8 µm is the coarsest that keeps the part below the mesh within
 its 1%, since the strap and via terms grow with the square or the cube of the
 pitch and would reach 28 mV at 21.6 µm. At 10.8 µm the straps take 3% of the M5 tracks
-and 6.5% of the M6 tracks. The mesh has room to spare, and it stays as it is
+and 6.5% of the M6 and M7 tracks. The mesh has room to spare, and it stays as it is
 because M8 must follow the M6 straps. ``signoff`` measures the drop with the
 real bumps as sources.
 

@@ -21,3 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram7_64x256.lib
 # adders go through ABC rather than the stock full and half adder cells
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# one light ABC pass in place of the platform's speed script
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export P2PR_ABC_SCRIPT = $(PROJECT_DIR)/flow/abc_light.script

@@ -4,10 +4,10 @@ load_stage $flow_out/4_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# the platform's clock wire is 51 ohm/um, while the trunks are routed on M5 at 19
-set_wire_rc -clock -layer M5
+# the platform's clock wire is 51 ohm/um, far above the upper layers' RC
+set_wire_rc -clock -layer $clock_wire_layer
 
 proc um {value} { expr {$value / double($::dbu)} }
 
@@ -47,8 +47,9 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# The M5 clock wire makes every H-tree level cost a buffer, about ten stages from the pin to a register, and LVT
-# buffers put the registers' mean latency near 450 ps at SS. SLVT buffers bring it to about 390 ps.
+# With M5's clock RC every H-tree level cost a buffer, about ten stages from the pin to a register, and LVT
+# buffers put the registers' mean latency near 450 ps at SS. SLVT buffers brought it to about 400 ps, and M7's
+# RC to about 360 ps.
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL

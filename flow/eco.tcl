@@ -5,7 +5,7 @@ load_stage $flow_out/6_route.odb
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_dont_use *_ASAP7_75t_SL
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # extracted parasitics of the routed database at both corners
 foreach corner {slow fast} {
@@ -50,6 +50,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Extraction shows slew misses on long nets that the placement and global-route estimates put under the limit,
+# so the limits are repaired with a margin before timing.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -repair_tns 0
 repair_timing -hold -hold_margin 3 -setup_margin 10 -max_buffer_percent 5
 
@@ -94,4 +97,5 @@ foreach category [$block getMarkerCategories] {
 }
 puts "eco: $markers DRC markers"
 if {![$block designIsRouted 1]} { error "eco: the design has unrouted nets" }
+report_stage 6_eco
 write_stage $flow_out/6_eco.odb

@@ -37,17 +37,18 @@ if {[llength $srams] != 8} {
     error "floorplan: found [llength $srams] instances of $sram_master, expected 8"
 }
 
-# die of the given aspect whose core holds the area at the target utilization
-set core_need [expr {($cell_area + $sram_area) / $target_utilization}]
+# outline
+# The core is fixed at RTL freeze. The netlist entering placement must still fit it at the target utilization.
 set m $core_margin
-set a $die_aspect
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 * $a * (4 * $m * $m - $core_need))) / (2 * $a)}]
-set core_width [expr {ceil(($a * $die_height - 2 * $m) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_height - 2 * $m) / $row_height) * $row_height}]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
-puts [format "floorplan: cells %.1f um2 with scan, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1)" \
-    $cell_area $sram_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+set start_utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2 with scan, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%%" \
+    $cell_area $sram_area $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
+if {$start_utilization > $target_utilization + 0.01} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core" [expr {100 * $start_utilization}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]] -site asap7sc7p5t

@@ -22,7 +22,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFHQx4
 
 synth:
 	@$(STAGE) $(SYNTH_DIR)/synth.key $(SYNTH_ODB) $(SYNTH_DIR)/synth.log \
-	  -- $(RTL_FILES) $(PROJECT_DIR)/flow/config.mk \
+	  -- $(RTL_FILES) $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/synth.tcl $(PROJECT_DIR)/flow/abc_light.script \
 	  -- sh -c 'rm -rf $(SYNTH_DIR)/results $(SYNTH_DIR)/logs $(SYNTH_DIR)/reports $(SYNTH_DIR)/objects && \
 	    $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	      WORK_HOME=$(SYNTH_DIR) NUM_CORES=8 TMPDIR=/tmp STAGE_DEPTH=$(STAGE_DEPTH) \
@@ -101,7 +101,8 @@ route: groute
 	  -- $(FLOW_OUT)/6_1_grt.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/route.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/route.tcl
 
-# repair on extracted parasitics of the routed database, and an incremental route; not yet ahead of finish
+# repair on extracted parasitics of the routed database, and a new detailed route; not ahead of finish, because
+# the router takes up every net again
 eco: route
 	@$(STAGE) $(FLOW_OUT)/6_eco.key $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/logs/6_eco.log \
 	  -- $(FLOW_OUT)/6_route.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/extract.tcl \

@@ -7,15 +7,29 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # SLVT kept to the clock
 set_dont_use *_ASAP7_75t_SL
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 file mkdir $flow_out/reports
+
+# register clock latency at the slow corner (clock gates and SRAMs left out), for judging a tree before routing
+proc report_register_latency {stage} {
+    set latencies {}
+    foreach pin [all_registers -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master] || $master eq $::sram_master} continue
+        lappend latencies [get_property $pin arrival_max_rise]
+    }
+    puts [format "%s: %d register clock pins, latency %.1f to %.1f ps, mean %.1f ps" $stage [llength $latencies] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+        [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+}
 
 # global route, which must leave no overflow
 global_route -congestion_report_file $flow_out/reports/6_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack 6_1_grt
+report_register_latency 6_1_grt_first
 
 # setup repair on global-route parasitics
 global_route -start_incremental
@@ -25,16 +39,26 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/6_1_grt_repair_congestion.rpt
 
 # hold repair
-# On global-route parasitics every hold buffer reroutes its nets one at a time, and 6,455 endpoints had not
-# finished in an hour, so hold is repaired on placement parasitics, with the clock wires on M5 as in the tree
-# stage, and the design routed again. The setup margin covers the 30 ps that setup loses from placement to
-# global-route parasitics.
+# On global-route parasitics hold repair is far too slow here: 6,455 endpoints had not finished in an hour, and
+# 935 endpoints within 8 ps had not passed the first iteration in ten minutes (run 014). Hold is repaired on
+# placement parasitics, with the clock wires' RC as in the tree stage, and the design routed again. Run 013
+# lost 11 ps of fast-corner hold from these estimates to global route and 7 ps more to extraction, which the
+# 20 ps margin covers. The setup margin covers the 30 ps that setup loses from placement to global route.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -setup_margin 30 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -setup_margin 30 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $flow_out/reports/6_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# slew and load limits with a margin
+# Run 013's extraction found 70 slew misses at SS on long nets that these estimates put under the limit.
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/6_1_grt_final_congestion.rpt
+estimate_parasitics -global_routing
 report_corner_slack 6_1_grt_repair
+report_register_latency 6_1_grt
 report_stage 6_1_grt
 write_stage $flow_out/6_1_grt.odb

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage $flow_out/4_place.odb
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 file mkdir $flow_out/reports

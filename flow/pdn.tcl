@@ -18,20 +18,39 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 
+# M7 straps across the M6 and M8 straps
+# Stacking M8 straight on M6 left a continuous M7 bar in every via stack (360 um long, 0.288 um tall), which
+# breaks the deck's 640 nm maximum horizontal width of M7 (M7.W.2) and left M7 to signals only between the bars,
+# so vertical M7 straps carry the stack instead. 0.288 um is an odd multiple of M7's 32 nm minimum (M7.W.3).
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+
 # mesh, each M8 strap centred on an M6 strap of its net
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
-# M9 straps are the supply pins, one 16 um strap under each bump column, the nets alternating every 25 um
-set straps [expr {int(($core_width - 16) / 25) + 1}]
+# M9 straps are the supply pins: under each bump column a group of four 1.8 um straps, 4.2 um apart, spanning
+# 14.4 um of the 16 um pad, the nets alternating every 25 um. The deck allows M9 no wider than 2 um (M9.W.5), so
+# one 16 um strap cannot stand under a pad. pdngen drops a strap that stands 2 um or less from another of its
+# layer, although the deck wants only 1 um (M9.S.8): in trials on this floorplan, straps 1.0 to 2.0 um apart
+# came out as every other one, and 2.4 um apart came out whole.
+set m9_pad 16.0
+set m9_width 1.8
+set m9_step 4.2
+set m9_count 4
+set straps [expr {int(($core_width - $m9_pad) / 25) + 1}]
 set m9_offset [expr {($core_width - ($straps - 1) * 25) / 2}]
-add_pdn_stripe -grid core -layer M9 -width 16 -spacing 9 -pitch 50 -offset $m9_offset -extend_to_boundary
+set m9_inset [expr {($m9_pad - ($m9_count - 1) * $m9_step - $m9_width) / 2}]
+for {set k 0} {$k < $m9_count} {incr k} {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {25 - $m9_width}] -pitch 50 \
+        -offset [expr {$m9_offset + $m9_inset + $k * $m9_step}] -extend_to_boundary
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # spread the via cuts, since the default arrays break V6 and M8/M9 spacing in the kit's rules
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid from the M4 supply pins

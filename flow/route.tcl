@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 load_stage $flow_out/6_1_grt.odb
 
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 file mkdir $flow_out/reports
 
 # trunk rule at default width

@@ -10,3 +10,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013-chains-by-leaf,global route,35.6,0,-6.0,0,,44963,clock on M7 RC estimate 337 to 399 ps; clock nets on M6-M7 alone did not clear global-route overflow
 013-chains-by-leaf,route,,,,,0,44963,double-width trunk stalled at about 300 RECTONLY markers; double spacing only routed clean in 98 min
 013-chains-by-leaf,final,45.2,0,-12.9,,0,44963,extracted; clock insertion SS 396.6 TT 321.3 FF 285.2 ps; skew 66.5 62.1 61.7 ps; SLVT 2.99%; scan shift passed
+014-power-grid-and-clock-layers,global route,35.7,0,-8.4,0,,,new power grid; clock nets M4-M7 with M5 tree RC: registers 370.0 to 423.6 ps at SS on global-route RC
+014-power-grid-and-clock-layers,global route,33.6,0,-12.3,0,,,clock nets M5-M7 with M7 tree RC: registers 351.3 to 403.2 ps; hold repair on global-route RC stalled
+013-chains-by-leaf,sign-off,30.5,0,-12.9,,55,,full signoff run: open size drc slack clocks electrical; clock-pin slew 90.1 ps at TT on 17 pins; 2 h 39 min

@@ -55,8 +55,13 @@ if {$start eq "NULL"} {
 } else {
     set start_utilization [expr {[$start getValue] * $dbu * $dbu / $core_area}]
 }
-if {abs($start_utilization - $target_utilization) > 0.01} {
-    lappend problems [format "start utilization %.3f, target %.2f" $start_utilization $target_utilization]
+if {$start_utilization > $target_utilization + 0.01} {
+    lappend problems [format "start utilization %.3f, over the target %.2f" $start_utilization $target_utilization]
+}
+lassign $frozen_core frozen_width frozen_height
+if {abs([um [$core dx]] - $frozen_width) > 0.001 || abs([um [$core dy]] - $frozen_height) > 0.001} {
+    lappend problems [format "core %.3f x %.3f um, frozen at %.3f x %.3f um" [um [$core dx]] [um [$core dy]] \
+        $frozen_width $frozen_height]
 }
 set utilization [expr {$cells_area / $core_area}]
 if {$utilization > $target_utilization + 0.10} {

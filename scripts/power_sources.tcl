@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
 
-# bumps: 16 um pads, 50 um apart along each strap, centred on the die
+# bumps: 16 um pads, 50 um apart along each column of straps, centred on the die
 set pad 16.0
 set bump_pitch 50.0
 set rows [expr {int(($die_height - $pad) / $bump_pitch) + 1}]
@@ -25,26 +25,38 @@ foreach net_name {VDD VSS} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
-            if {$width < $pad} continue
-            lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
         }
     }
-    set straps [lsort -real -unique $straps]
-    if {![llength $straps]} { puts "FAIL power_sources: $net_name has no M9 strap as wide as a pad"; exit 1 }
+    set straps [lsort -real -index 0 -unique $straps]
+    if {![llength $straps]} { puts "FAIL power_sources: $net_name has no M9 strap"; exit 1 }
 
-    # each bump is a line of five feed points across its pad
+    # a pad covers a group of straps: each group spans at most a pad's width
+    set groups {}
+    set group {}
+    foreach strap $straps {
+        if {[llength $group] && [lindex $strap 1] - [lindex $group 0 0] > $pad} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $strap
+    }
+    lappend groups $group
+
+    # each bump is a line of feed points across its pad, one at the middle of each strap under it
     set points {}
-    foreach x $straps {
+    foreach group $groups {
         for {set row 0} {$row < $rows} {incr row} {
             set y [expr {$first_y + $row * $bump_pitch}]
-            foreach dx {-6.0 -3.0 0.0 3.0 6.0} {
-                lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] $y]
+            foreach strap $group {
+                lassign $strap x0 x1
+                lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $y]
             }
         }
     }
     lappend lines "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
-    puts [format "power_sources: %s %d straps, %d bumps" $net_name [llength $straps] [expr {[llength $straps] * $rows}]]
+    puts [format "power_sources: %s %d straps in %d columns, %d bumps" $net_name [llength $straps] [llength $groups] \
+        [expr {[llength $groups] * $rows}]]
 }
 
 set out [open $::env(POWER_OUT) w]

@@ -106,13 +106,13 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make model` | the Murphi ordering models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make synth floorplan pdn place cts groute route finish` | the flow stages, each writing a database under `build/flow`, rebuilt when the content of its inputs changes |
-| `make check-floorplan-selftest` | utilization, floorplan, pin side and order, macro and scan checks on the placed database, and their failing cases |
+| `make check-floorplan-selftest` | frozen outline, utilization, pin side and order, macro and scan checks on the placed database, and their failing cases |
 | `make check-clock-selftest` | insertion delay and skew at SS, TT and FF in both modes on the final database, and the cases that must fail |
 | `make check-port-reference-selftest` | port budgets against the mean clock arrival on the clock-tree database, and the bare-clock case that must fail |
 | `make check-cells-selftest` | threshold-voltage shares and SLVT flops on the final database, and the cases that must fail |
 | `make scan-shift-selftest` | a shift through all 16 chains of the final netlist against the chain list, and the cases that must fail |
 | `make depth-sweep-selftest` | the workload and rate streams at `STAGE_DEPTH` 1 to 4 (design review R2), and the cases that must fail |
-| `make eco` | repair on the routed database's extracted parasitics and an incremental route, written and not yet run; `finish` reads the routed database directly |
+| `make eco` | repair on the routed database's extracted parasitics and a new detailed route; `finish` reads the routed database directly, because the router takes up every net again and the round costs about as much as the first route |
 | `make power-sources` | writes the bump feed points of `signoff/p2pr.power.toml` from the power grid |
 
 `signoff` itself measures timing, routing, DRC, LVS, power and drop. The
