@@ -12,12 +12,14 @@ staging rows. The tree is built by the tool's tree builder in
 Structure
 ---------
 
-The builder works from the pin with the clock wire RC of M5 (19 Ω/µm), which
-is the layer the trunks are expected on. It treats the clock gates as sinks
-of a tree of their own, builds a separate H-tree for each gated net, and
-balances the gated and free branches against each other with delay buffers
-near the root. Registers are grouped in clusters of at most 30 within 60 µm,
-each driven by one leaf buffer.
+The builder works from the pin with the clock wire RC of M7, and the clock
+nets are routed on M5 to M7. Up to run 013 the tree was built for M5's RC (19
+Ω/µm) and routed on M4 to M7, and the power grid's M7 bars kept the clock off
+M7 altogether (15 µm of clock wire on M7 in run 013). The builder treats the
+clock gates as sinks of a tree of their own, builds a separate H-tree for each
+gated net, and balances the gated and free branches against each other with
+delay buffers near the root. Registers are grouped in clusters of at most 30
+within 60 µm, each driven by one leaf buffer.
 
 .. list-table:: Tree after the clock tree stage (run 013)
    :header-rows: 1
@@ -46,8 +48,7 @@ and global routing and its repairs run with it. Before detailed routing the
 trunk keeps only the double spacing, because with double width the router
 could not keep the wires rectangular where they meet vias and narrower pins,
 and the kit allows only rectangles on every layer. The first route of run 013
-kept about 300 such markers on M4 to M6 through its later passes. Clock nets
-are routed on M4 to M7.
+kept about 300 such markers on M4 to M6 through its later passes.
 
 Buffers are SLVT. With LVT buffers every stage cost about 30 ps at SS and the
 registers' mean latency was estimated at 441 to 469 ps, against 389 ps with
@@ -106,10 +107,10 @@ not wait for the final database to pass.
 Results
 -------
 
-The final database of run 013 was measured with extracted parasitics. Both
+The final database of run 015 was measured with extracted parasitics. Both
 modes read the same tree and gave the same figures.
 
-.. list-table:: Insertion delay and skew, final database, run 013
+.. list-table:: Insertion delay and skew, final database, run 015 (run 013 in brackets)
    :header-rows: 1
 
    * - Corner
@@ -118,25 +119,27 @@ modes read the same tree and gave the same figures.
      - Registers (ps)
      - SRAM clock pins (ps)
    * - SS
-     - 396.6
-     - 66.5
-     - 332.5 to 396.6
-     - 330.0 to 369.9
+     - 393.1 (396.6)
+     - 76.2 (66.5)
+     - 316.9 to 393.1
+     - 330.5 to 374.4
    * - TT
-     - 321.3
-     - 62.1
-     - 260.6 to 321.3
-     - 259.2 to 290.9
+     - 314.8 (321.3)
+     - 68.4 (62.1)
+     - 246.4 to 314.8
+     - 257.0 to 294.5
    * - FF
-     - 285.2
-     - 61.7
-     - 224.0 to 285.2
-     - 223.6 to 250.7
+     - 277.4 (285.2)
+     - 67.3 (61.7)
+     - 210.1 to 277.4
+     - 219.2 to 254.0
 
 Skew meets 80 ps at every corner, and the insertion delay misses 350 ps at
-SS by 46.6 ps. The latest sink is a capture register of port 2's queue,
-behind the free-running tree, and the SRAM clock pins sit within the
-registers' spread at every corner.
+SS by 43.1 ps. The latest sink is a register of port 3's staging row 17,
+behind a gated branch, and the SRAM clock pins sit within the registers'
+spread at every corner. The tree built for M7's RC brought the latest
+register 3.5 ps earlier than run 013's and widened the skew by 10 ps, far
+less than the 20 to 26 ps that global routing had promised.
 
 Open items
 ----------
@@ -150,12 +153,19 @@ them against the gated ones. Run 010 and run 013 tried the builder's own
 settings (buffer sizes and Vt, cluster size and diameter, buffer distance,
 clustering levels, BUFx24 leaves) and only the SLVT buffers helped.
 
-The clock wire is the remaining lever. With the RC of M7 in place of M5 the
-latest register fell from 456.6 to 399.2 ps at SS (late arrival, placement
-estimate, run 013). Holding every clock net to M6 and M7 in global routing
-left overflow, because each register's leaf needs its own via stack, so this
-needs the trunk nets alone on M6 and M7, which the flow cannot yet set per
-net. Even then the latest register would sit near 380 ps at the midpoint of
-its early and late arrival, so the 350 ps limit also needs fewer stages,
-for example clock gates cloned down to the leaf clusters so that gated and
-free registers share one tree depth without the delay buffer.
+The clock wire was the third attempt. Once the power grid left M7 free (run
+014), the tree was built for M7's RC and the clock nets held to M5 to M7.
+Global routing put the latest register 20 to 26 ps earlier, the routed
+database 3.5 ps earlier (run 015), because the router still laid the leaf
+wires on M2 to M4 and the trunks on M5 and M6 and used M7 for 230 µm of
+clock. The trunks alone would need M6 and M7, which the flow cannot yet set
+per net. The 350 ps limit therefore also needs fewer stages, for example
+clock gates cloned down to the leaf clusters so that gated and free
+registers share one tree depth without the delay buffer.
+
+The tree built for M7's RC also leaves longer leaf wires than the routed
+layers drive within the 60 ps that sign-off allows at a register clock pin
+at TT. On global-route parasitics at SS, 334 register clock pins were over
+60 ps against 38 with run 013's tree, the worst on the gated clocks of
+port 3's staging rows (run 015). Those leaf nets need buffering of their own
+after the tree.

@@ -112,17 +112,19 @@ added S1 to S4.
        free branches unbalanced, and SRAM clock pins hung on a leaf shift
        it.
      - high
-     - The tool's tree builder from the pin with M5 clock RC and a large
-       root, a buffer of its own for each SRAM clock pin, and 300 ps of
-       insertion as the first aim.
+     - The tool's tree builder from the pin with a large root (built for
+       M5's clock RC up to run 013 and M7's from run 014), a buffer of its
+       own for each SRAM clock pin, and 300 ps of insertion as the first
+       aim.
      - Project clock script on the routed and the ECO database, at every
        corner, SRAM pins included.
    * - R12
      - 88 to 108 mW over the die with one feed point per bump reads 3.5 to
        4.3% of static drop.
      - high
-     - Bumps modelled as 16 µm pads with lines of feed points on M9 straps
-       at least that wide, 2% budgeted to the mesh and 1% below.
+     - Bumps modelled as 16 µm pads with a line of feed points across each
+       pad, one on each of the four 1.8 µm M9 straps under it (the deck
+       allows M9 no wider than 2 µm), 2% budgeted to the mesh and 1% below.
      - ``signoff`` ir with those sources, and the grid derivation in the
        Floorplan document.
    * - S1

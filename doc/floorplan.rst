@@ -309,6 +309,11 @@ and 6.5% of the M6 and M7 tracks. The mesh has room to spare, and it stays as it
 because M8 must follow the M6 straps. ``signoff`` measures the drop with the
 real bumps as sources.
 
+``signoff`` read 1.77% on VDD and 3.03% on VSS on run 015's database, over
+the 3% limit in the strip just above the north SRAMs. The estimate above
+leaves out the M6 to M8 joins, which stand only at the M7 straps, four V6
+cuts every 10.8 µm, and the strip above the SRAMs needs more of them.
+
 Scan chains
 -----------
 

@@ -13,3 +13,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014-power-grid-and-clock-layers,global route,35.7,0,-8.4,0,,,new power grid; clock nets M4-M7 with M5 tree RC: registers 370.0 to 423.6 ps at SS on global-route RC
 014-power-grid-and-clock-layers,global route,33.6,0,-12.3,0,,,clock nets M5-M7 with M7 tree RC: registers 351.3 to 403.2 ps; hold repair on global-route RC stalled
 013-chains-by-leaf,sign-off,30.5,0,-12.9,,55,,full signoff run: open size drc slack clocks electrical; clock-pin slew 90.1 ps at TT on 17 pins; 2 h 39 min
+015-light-mapping,synth,,,,,,,141223 cells besides buffers and ties (151840 with the speed script); frozen outline at 48.6%
+015-light-mapping,global route,51.6,0,2.3,0,,,hold margin 20 ps: 39758 more hold buffers; registers 344.7 to 417.1 ps at SS
+015-light-mapping,route,,,,,0,,0 markers and 0 antenna violations in 88 min; 18 mm of signal on M7 (1.3 mm in run 013)
+015-light-mapping,final,76.3,0,-12.9,,0,46621,extracted; clock insertion SS 393.1 TT 314.8 FF 277.4 ps; skew 76.2 68.4 67.3 ps; SLVT 2.55%; scan shift passed
+015-light-mapping,sign-off --only,84.2,0,-20.8,,0,,drc and size pass; hold misses on 122 endpoints at FF, 119 from input ports; 2 slew misses at SS

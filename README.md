@@ -11,7 +11,7 @@ with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 
 ![routed p2pr](doc/layout.png)
 
-The picture is the final database of run 013: the eight SRAMs of the
+The picture is the final database of run 015: the eight SRAMs of the
 destination queues, ports 0 to 3 along the south edge and 4 to 7 along the
 north edge, the crossbar band between them, the host streams on the east
 edge, and configuration, clock and scan on the west edge.
@@ -20,16 +20,20 @@ edge, and configuration, clock and scan on the west edge.
 
 The design is **not signed off**. The full-size netlist has been taken through
 every stage to a routed database with no router marker, a GDS and extracted
-timing (run 013, `make finish`), and `signoff run signoff/p2pr.toml` ran on
-it to its end in both modes. It passed 16 checks and left five open, which
-are listed below and in `signoff/pending`: the instance count, DRC in the
-power grid, small hold and slew misses, and the slew at a few register clock
-pins. The clock insertion delay at SS, which the project's own check
-measures, is also missed.
+timing twice. On run 013's database `signoff run signoff/p2pr.toml` ran to
+its end in both modes and left five checks open. Run 015 took the fixes that
+run called for (a power grid within the deck, a lighter synthesis mapping,
+more hold margin, slew repair on global-route parasitics, clock wires on M5
+to M7) and was judged by `signoff run --only` on the checks that those
+changes touch: size, DRC, LVS, drop, timing, electrical, clocks, structure,
+equivalence, RTL match and gate-level simulation. A full run takes 2 h 40 min
+on this machine and has not yet been made on run 015's database. The misses are listed below and in
+`signoff/pending`.
 
 ### RTL freeze
 
 The RTL is frozen at commit 3ccd36c, the last commit that changed `rtl/`.
+Run 015 changed the synthesis mapping, not the RTL, and kept the outline.
 The outline is 362.61 × 226.80 µm (82,240 µm²), with a core of
 360.45 × 224.64 µm. From here on an RTL change needs a reason from a report,
 a review finding or a failing test.
@@ -38,50 +42,52 @@ a review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | setup WNS +45.2 ps at the slow corner and +263.5 ps at the fast one, extracted in the flow | 013 |
-| setup in sign-off | not negative | +30.5 ps at SS in both modes | 013 sign-off |
-| hold | not negative | -12.9 ps at FF in both modes on 60 of 91,612 endpoints, +1.0 ps at TT, +6.9 ps at SS | 013 sign-off |
-| slew | Liberty's and the SDC's limits | 69 misses at SS, worst 416 ps against 320 ps, one at TT; none at FF | 013 sign-off |
-| clock-pin slew | 60 ps at TT | 90.1 ps on 17 of 44,622 register clock pins | 013 sign-off |
-| clock insertion delay | 350 ps at every corner | 396.6 ps at SS, 321.3 at TT, 285.2 at FF, SRAM clock pins included | 013 |
-| clock skew | 80 ps at every corner | 66.5 ps at SS, 62.1 at TT, 61.7 at FF | 013 |
-| scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 013 |
-| instances | about 50,000, sign-off ceiling 1.5 × 100,000 | 151,840 cells besides buffers and ties after synthesis; 198,938 instances after the tree stage, taps and SRAMs included | 013 |
-| outline | 1.6:1 at 50% | 362.61 × 226.80 µm, 49.96% at the floorplan, 56% routed | 013 |
-| pin edges and order | as planned | floorplan check passed on the placed database | 013 |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, 0 antenna violations | 013 |
-| SLVT share | at most 35% of instances | 2.99%, all clock buffers; no SLVT flop | 013 |
-| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV) and 1.37% on VSS (9.6 mV), 35 bumps a rail | 013 |
-| DRC | the kit's deck, no class beyond a stock block's | 42 markers of M7's maximum horizontal width at power vias and 13 of M9's maximum width of 2 µm on the 16 µm bump straps, in 171 of 851 windows | 013 |
-| LVS | every pin and port on its net | passed (wiring traced to the cells' pins; the kit has no device deck) | 013 |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns | setup WNS +76.3 ps at the slow corner and +296.4 ps at the fast one, extracted in the flow | 015 |
+| setup in sign-off | not negative | +84.2 ps at SS in func | 015 `--only` |
+| hold | not negative | -20.8 ps at FF on 122 of 91,612 endpoints and -10.0 ps at TT on 10, in both modes, 119 of the FF misses from input ports; +4.2 ps at SS | 015 `--only` |
+| slew | Liberty's and the SDC's limits | 2 misses at SS, worst 348 ps against 320 ps; none at TT and FF | 015 `--only` |
+| clock-pin slew | 60 ps at TT | 90.1 ps on 17 of 44,622 register clock pins; run 015 not yet judged, see below | 013 sign-off |
+| clock insertion delay | 350 ps at every corner | 393.1 ps at SS, 314.8 at TT, 277.4 at FF, SRAM clock pins included | 015 |
+| clock skew | 80 ps at every corner | 76.2 ps at SS, 68.4 at TT, 67.3 at FF | 015 |
+| scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 015 |
+| instances | about 50,000, sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (151,840 in run 013); 226,388 instances routed, with 57,021 hold buffers, taps and SRAMs included | 015 |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen, 48.6% at the floorplan, 58% routed | 015 |
+| pin edges and order | as planned | floorplan check passed on the placed database | 015 |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, 0 antenna violations | 015 |
+| SLVT share | at most 35% of instances | 2.55%, all clock buffers; no SLVT flop | 015 |
+| static IR drop | 3% per rail | 1.77% on VDD (12.4 mV) and 3.03% on VSS (21.2 mV), over the limit at spots just above the north SRAMs; 35 bumps a rail (run 013: 1.73% and 1.37%) | 015 `--only` |
+| DRC | the kit's deck, no class beyond a stock block's | passed, in 171 of 851 windows (run 013: 42 markers of M7.W.2 and 13 of M9.W.5) | 015 `--only` |
+| LVS | every pin and port on its net | passed (wiring traced to the cells' pins; the kit has no device deck) | 015 `--only` |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 | bench `test=workload` |
 | flush ack to released host beat | at most 5 cycles | 4 | bench `test=release` |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 013 |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 013 |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 013 sign-off |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 013 sign-off |
 
 The open items, each with its figure in `signoff/pending`:
 
-- The clock insertion delay misses 350 ps at SS by 47 ps. The wire from the
+- The clock insertion delay misses 350 ps at SS by 43 ps. The wire from the
   west pin to the die centre and eight to ten SLVT buffers on the builder's
-  H-tree set it, and none of the builder's settings tried in runs 010 and 013
-  helped beyond SLVT buffers. Clock trunks on M7 would save 40 to 57 ps
-  (estimate), which needs a per-net layer range that the flow lacks, and
-  fewer stages (the Clock tree document, Open items).
-- Hold misses of up to 12.9 ps at the fast corner on a few short paths. The
-  post-route repair stage (`make eco`) is written and has not been run.
-- The kit's deck allows M9 no wider than 2 µm, and the plan's 16 µm bump
-  straps break it; the straps under each bump must be split into narrower
-  ones. M7 carries 42 markers of its maximum width at the power grid's via
-  stacks.
-- The instance count is 1.2% over the sign-off's ceiling. The plan counted
-  27,000 flops at depth 1 and the RTL has 44,622; the area-oriented mapping
-  of run 005 would bring the count under the ceiling and is not yet in the
-  flow.
-- The clock-pin slew at TT is over 60 ps on 17 head registers of ports 2
-  and 4, at up to 90.1 ps. The figure is the same at every corner, so it
-  comes from the leaf wire.
-- Slew misses at SS on 69 pins, mostly inputs of the placement stage's
-  repeaters, which the post-route repair stage is also meant to take.
+  H-tree set it. Three attempts missed it: the builder's own settings (runs
+  010 and 013, only SLVT buffers helped), and a tree built for M7's RC with
+  the clock held to M5 to M7 once the power grid left M7 free (runs 014 and
+  015, 3.5 ps gained on the routed database). Fewer stages are needed (the
+  Clock tree document, Open items).
+- Hold misses of up to 20.8 ps at FF and 10.0 ps at TT, almost all on input
+  ports into the ingress registers, whose clock arrives later than the mean
+  arrival that port budgets count from. The post-route repair stage
+  (`make eco`) would take them, and its detailed route takes up every net
+  again, about as long as the first route.
+- Clock-pin slew: run 013's database had 17 register clock pins over 60 ps
+  at TT. Run 015's tree, built for M7's RC, leaves longer leaf wires, and on
+  global-route parasitics at SS 334 pins were over 60 ps against 38 for run
+  013's tree. Sign-off's clock check on run 015 had not finished when this
+  was written.
+- Two slew misses at SS, worst 348 ps against 320 ps (69 in run 013).
+- Static drop on VSS is 3.03% against 3%, at spots 20 to 21 mV deep in the
+  strip just above the north SRAMs (run 015). Run 013's grid, whose M8 straps
+  stood straight on the M6 straps, read 1.37%. The new grid joins M6 to M8
+  only where an M7 strap crosses, every 10.8 µm, and that strip needs more
+  of those joins.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
