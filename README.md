@@ -20,15 +20,15 @@ edge, and configuration, clock and scan on the west edge.
 
 The design is **not signed off**. The full-size netlist has been taken through
 every stage to a routed database with no router marker, a GDS and extracted
-timing twice. On run 013's database `signoff run signoff/p2pr.toml` ran to
-its end in both modes and left five checks open. Run 015 took the fixes that
-run called for (a power grid within the deck, a lighter synthesis mapping,
-more hold margin, slew repair on global-route parasitics, clock wires on M5
-to M7) and was judged by `signoff run --only` on the checks that those
-changes touch: size, DRC, LVS, drop, timing, electrical, clocks, structure,
-equivalence, RTL match and gate-level simulation. A full run takes 2 h 40 min
-on this machine and has not yet been made on run 015's database. The misses are listed below and in
-`signoff/pending`.
+timing twice. On run 013's database `signoff run signoff/p2pr.toml` ran to its
+end in both modes and left five checks open. Run 015 took the fixes that run
+called for (a power grid within the deck, a lighter synthesis mapping, more
+hold margin, slew repair on global-route parasitics, clock wires on M5 to M7)
+and was judged by `signoff run --only` on the checks that those changes touch:
+size, DRC, LVS, drop, timing, electrical, structure, equivalence, RTL match
+and gate-level simulation. Its clock check had not finished when this was
+written. A full run takes 2 h 40 min on this machine and has not yet been made
+on run 015's database. The misses are listed below and in `signoff/pending`.
 
 ### RTL freeze
 
