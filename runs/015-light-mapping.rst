@@ -173,11 +173,17 @@ The drop analysis (``--only ir,lvs``) passed LVS and failed the drop on VSS::
     fail drop/VSS: 3.0317 % (at most 3), 21.2 mV at clkbuf_6_62_0_clk_regs (329.346, 189.54)
     pass drop/VDD: 1.7671 % (at most 3), 12.4 mV at clkbuf_leaf_150_clk_regs (259.956, 165.51)
 
-Over 20 µm squares the VSS drop stays under 10 mV everywhere but in the
-strip just above the north SRAMs (y = 180 to 200 µm), where four squares
-read 17 to 21 mV. Run 013's grid, with the M8 straps stacked straight on the
-M6 straps, read 1.37% on VSS. The new grid joins M6 to M8 only where an M7
-strap crosses, every 10.8 µm, with four V6 cuts at each crossing, and the
-strip above the SRAMs needs more of those joins. Not run on this database:
-the full ``signoff run``, and sign-off's clock check, whose timing audits
-had not finished when this was written.
+Over 20 µm squares the VSS drop stays under 10 mV everywhere but in the strip
+just above the north SRAMs (y = 180 to 200 µm), where four squares read 17 to
+21 mV. Run 013's grid read 1.37% on VSS. In the grid of run 015 the VSS M6
+strap nearest the north SRAMs' top edge lies at y = 187.24 to 187.52 µm, on
+the edge itself (the SRAMs end at 187.49 µm), while the M5 straps stop at the
+SRAMs' 2 µm halo. The rails in the 8.5 µm between the halo and the next VSS M6
+strap (y = 198.04 µm) are therefore fed from one side only, whereas a VDD
+strap runs through the middle of the strip (y = 192.64 µm). Run 013's grid had
+the same M5 and M6 straps, with its M8 straps stacked on the M6 straps over
+their whole length. A VSS strap inside that strip, or more M6 to M8 joins,
+should lift it; neither was tried.
+
+Not run on this database: the full ``signoff run``, and sign-off's clock
+check, whose timing audits had not finished when this was written.
