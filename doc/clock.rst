@@ -167,5 +167,6 @@ The tree built for M7's RC also leaves longer leaf wires than the routed
 layers drive within the 60 ps that sign-off allows at a register clock pin
 at TT. On global-route parasitics at SS, 334 register clock pins were over
 60 ps against 38 with run 013's tree, the worst on the gated clocks of
-port 3's staging rows (run 015). Those leaf nets need buffering of their own
-after the tree.
+port 3's staging rows, and sign-off read 208 pins over 60 ps at TT, worst
+104.5 ps (run 015). Those leaf nets need buffering of their own after the
+tree.

@@ -160,6 +160,12 @@ The full ``signoff run`` takes 2 h 40 min on this database's size, so run
    * - clock insertion at SS, skew
      - 396.6 ps, 66.5 ps
      - 393.1 ps, 76.2 ps
+   * - register clock pins over 60 ps at TT
+     - 17, worst 90.1 ps
+     - 208, worst 104.5 ps
+   * - static drop, VDD and VSS
+     - 1.73%, 1.37%
+     - 1.77%, 3.03%
 
 The 20 ps hold margin did not reach the port paths. 119 of the 122 misses at
 FF start at input ports, whose budgets count from the mean clock arrival, and
@@ -185,5 +191,11 @@ the same M5 and M6 straps, with its M8 straps stacked on the M6 straps over
 their whole length. A VSS strap inside that strip, or more M6 to M8 joins,
 should lift it; neither was tried.
 
-Not run on this database: the full ``signoff run``, and sign-off's clock
-check, whose timing audits had not finished when this was written.
+The clock check (``--only slack,clocks,electrical``, 93 minutes, most of it
+in the timing audits) confirmed the estimate of the tree::
+
+    fail slew/func/TT: 104.45 ps (at most 60), g_port[3].u_staging_buffer.g_row[13].value[11]$_DFF_P_/CLK;
+         208 of 44622 pins over
+
+Its other eight items passed. Not run on this database: the full
+``signoff run``.

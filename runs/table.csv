@@ -17,4 +17,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015-light-mapping,global route,51.6,0,2.3,0,,,hold margin 20 ps: 39758 more hold buffers; registers 344.7 to 417.1 ps at SS
 015-light-mapping,route,,,,,0,,0 markers and 0 antenna violations in 88 min; 18 mm of signal on M7 (1.3 mm in run 013)
 015-light-mapping,final,76.3,0,-12.9,,0,46621,extracted; clock insertion SS 393.1 TT 314.8 FF 277.4 ps; skew 76.2 68.4 67.3 ps; SLVT 2.55%; scan shift passed
-015-light-mapping,sign-off --only,84.2,0,-20.8,,0,,drc and size pass; hold misses on 122 endpoints at FF, 119 from input ports; 2 slew misses at SS
+015-light-mapping,sign-off --only,84.2,0,-20.8,,0,,drc and size pass; hold misses on 122 endpoints at FF, 119 from input ports; 2 slew misses at SS; clock-pin slew 104.5 ps at TT on 208 pins; VSS drop 3.03%

@@ -25,10 +25,10 @@ end in both modes and left five checks open. Run 015 took the fixes that run
 called for (a power grid within the deck, a lighter synthesis mapping, more
 hold margin, slew repair on global-route parasitics, clock wires on M5 to M7)
 and was judged by `signoff run --only` on the checks that those changes touch:
-size, DRC, LVS, drop, timing, electrical, structure, equivalence, RTL match
-and gate-level simulation. Its clock check had not finished when this was
-written. A full run takes 2 h 40 min on this machine and has not yet been made
-on run 015's database. The misses are listed below and in `signoff/pending`.
+size, DRC, LVS, drop, timing, electrical, clocks, structure, equivalence, RTL
+match and gate-level simulation. A full run takes 2 h 40 min on this machine
+and has not yet been made on run 015's database. The misses are listed below
+and in `signoff/pending`.
 
 ### RTL freeze
 
@@ -46,7 +46,7 @@ a review finding or a failing test.
 | setup in sign-off | not negative | +84.2 ps at SS in func | 015 `--only` |
 | hold | not negative | -20.8 ps at FF on 122 of 91,612 endpoints and -10.0 ps at TT on 10, in both modes, 119 of the FF misses from input ports; +4.2 ps at SS | 015 `--only` |
 | slew | Liberty's and the SDC's limits | 2 misses at SS, worst 348 ps against 320 ps; none at TT and FF | 015 `--only` |
-| clock-pin slew | 60 ps at TT | 90.1 ps on 17 of 44,622 register clock pins; run 015 not yet judged, see below | 013 sign-off |
+| clock-pin slew | 60 ps at TT | 104.5 ps on 208 of 44,622 register clock pins (run 013: 90.1 ps on 17) | 015 `--only` |
 | clock insertion delay | 350 ps at every corner | 393.1 ps at SS, 314.8 at TT, 277.4 at FF, SRAM clock pins included | 015 |
 | clock skew | 80 ps at every corner | 76.2 ps at SS, 68.4 at TT, 67.3 at FF | 015 |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 015 |
@@ -80,8 +80,8 @@ The open items, each with its figure in `signoff/pending`:
 - Clock-pin slew: run 013's database had 17 register clock pins over 60 ps
   at TT. Run 015's tree, built for M7's RC, leaves longer leaf wires, and on
   global-route parasitics at SS 334 pins were over 60 ps against 38 for run
-  013's tree. Sign-off's clock check on run 015 had not finished when this
-  was written.
+  013's tree. Sign-off reads 208 pins over at TT, worst 104.5 ps. The leaf
+  nets need buffering of their own after the tree.
 - Two slew misses at SS, worst 348 ps against 320 ps (69 in run 013).
 - Static drop on VSS is 3.03% against 3%, at spots 20 to 21 mV deep in the
   strip just above the north SRAMs (run 015). Run 013's grid, whose M8 straps
