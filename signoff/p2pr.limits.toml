@@ -85,3 +85,14 @@ max = 100
 [[goal]]
 figure = "bench_max_release_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 362.61 x 226.80 um, 1.6:1 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 82230
+max = 82250
+
+[[goal]]
+figure = "die_width_um"
+min = 362.5
+max = 362.7
