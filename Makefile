@@ -47,6 +47,8 @@ signoff: finish
 	echo "make signoff: every check passed"
 
 include flow/flow.mk
+include flow/views.mk
+include eco/eco.mk
 
 # the README's picture, reduced from the finishing stage's
 doc/layout.png: build/flow/reports/6_final.png

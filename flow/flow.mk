@@ -81,7 +81,7 @@ check-floorplan-cases:
 	  echo "$$(basename $$case): failed on $$expect as expected"; \
 	done
 
-.PHONY: cts groute route eco finish check-clock check-clock-selftest check-port-reference check-port-reference-selftest
+.PHONY: cts groute route repair finish check-clock check-clock-selftest check-port-reference check-port-reference-selftest
 
 CLOCK_CASES := $(sort $(wildcard $(PROJECT_DIR)/tests/cases/clock_*.tcl))
 CLOCK_TIMEOUT := timeout 3600
@@ -103,13 +103,13 @@ route: groute
 
 # repair on extracted parasitics of the routed database, and a new detailed route; not ahead of finish, because
 # the router takes up every net again
-eco: route
-	@$(STAGE) $(FLOW_OUT)/6_eco.key $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/logs/6_eco.log \
+repair: route
+	@$(STAGE) $(FLOW_OUT)/6_repair.key $(FLOW_OUT)/6_repair.odb $(FLOW_OUT)/logs/6_repair.log \
 	  -- $(FLOW_OUT)/6_route.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/extract.tcl \
-	     $(PROJECT_DIR)/flow/eco.tcl \
+	     $(PROJECT_DIR)/flow/repair.tcl \
 	  -- sh -c 'env $(FLOW_ENV) EXTRACT_ODB=$(FLOW_OUT)/6_route.odb EXTRACT_SPEF=$(FLOW_OUT)/6_route.spef \
 	       $(OPENROAD) $(PROJECT_DIR)/flow/extract.tcl && \
-	     env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/eco.tcl'
+	     env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/repair.tcl'
 
 finish: route
 	@$(STAGE) $(FLOW_OUT)/6_final.key $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/logs/6_final.log \

@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_out/6_route.spef
 }
-report_corner_slack 6_eco_before
+report_corner_slack 6_repair_before
 
 # nets under the router's markers
 # Markers left by detailed routing are on the clock trunk's wide wires, which the router cannot keep rectangular
@@ -39,8 +39,8 @@ foreach net [lsort -unique $marked] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     lappend rerouted $net
 }
-puts "eco: $markers router markers, [llength $rerouted] nets to route again"
-if {$markers && ![llength $rerouted]} { error "eco: the router's markers name no signal or clock net" }
+puts "repair: $markers router markers, [llength $rerouted] nets to route again"
+if {$markers && ![llength $rerouted]} { error "repair: the router's markers name no signal or clock net" }
 
 # repair on the routed database
 # Only new and resized cells may move, so every placed cell is locked around the legalisation, and the nets
@@ -85,17 +85,17 @@ foreach inst [$block getInsts] {
     }
 }
 incr touched [llength $rerouted]
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $touched nets removed"
-global_route -end_incremental -congestion_report_file $flow_out/reports/6_eco_congestion.rpt
+puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $touched nets removed"
+global_route -end_incremental -congestion_report_file $flow_out/reports/6_repair_congestion.rpt
 if {$touched} {
-    detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $flow_out/reports/6_repair_drc.rpt -verbose 1
 }
 
 set markers 0
 foreach category [$block getMarkerCategories] {
     incr markers [$category getMarkerCount]
 }
-puts "eco: $markers DRC markers"
-if {![$block designIsRouted 1]} { error "eco: the design has unrouted nets" }
-report_stage 6_eco
-write_stage $flow_out/6_eco.odb
+puts "repair: $markers DRC markers"
+if {![$block designIsRouted 1]} { error "repair: the design has unrouted nets" }
+report_stage 6_repair
+write_stage $flow_out/6_repair.odb

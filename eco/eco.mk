@@ -1,0 +1,1 @@
+# kit update and ECO on the closed database

@@ -1,0 +1,1 @@
+# hand-off views of the closed and the ECO database

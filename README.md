@@ -75,7 +75,7 @@ The open items, each with its figure in `signoff/pending`:
 - Hold misses of up to 20.8 ps at FF and 10.0 ps at TT, almost all on input
   ports into the ingress registers, whose clock arrives later than the mean
   arrival that port budgets count from. The post-route repair stage
-  (`make eco`) would take them, and its detailed route takes up every net
+  (`make repair`) would take them, and its detailed route takes up every net
   again, about as long as the first route.
 - Clock-pin slew: run 013's database had 17 register clock pins over 60 ps
   at TT. Run 015's tree, built for M7's RC, leaves longer leaf wires, and on
@@ -118,7 +118,7 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make check-cells-selftest` | threshold-voltage shares and SLVT flops on the final database, and the cases that must fail |
 | `make scan-shift-selftest` | a shift through all 16 chains of the final netlist against the chain list, and the cases that must fail |
 | `make depth-sweep-selftest` | the workload and rate streams at `STAGE_DEPTH` 1 to 4 (design review R2), and the cases that must fail |
-| `make eco` | repair on the routed database's extracted parasitics and a new detailed route; `finish` reads the routed database directly, because the router takes up every net again and the round costs about as much as the first route |
+| `make repair` | repair on the routed database's extracted parasitics and a new detailed route; `finish` reads the routed database directly, because the router takes up every net again and the round costs about as much as the first route |
 | `make power-sources` | writes the bump feed points of `signoff/p2pr.power.toml` from the power grid |
 
 `signoff` itself measures timing, routing, DRC, LVS, power and drop. The
