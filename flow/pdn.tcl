@@ -18,6 +18,49 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 
+# M6 straps beside the SRAMs
+# The core's M5 straps stop at the SRAM halo, so the rails between a halo edge and the first M6 strap beyond it
+# are fed from that side only. Where a net's first strap lies more than half a pitch from the edge, an extra strap
+# of that net is placed 1.2 um outside the halo, or midway to its regular strap where the other net's lies there. Run 015 dropped 3.03% on VSS in the 8.7 um strip above the
+# north SRAMs, where the VSS strap lay on their top edge.
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set m6_pitch 10.8
+set m6_first {VSS 2.7 VDD 8.1}
+set sram_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend sram_edges [list down [expr {[$box yMin] / double($dbu) - $sram_halo}]]
+    lappend sram_edges [list up [expr {[$box yMax] / double($dbu) + $sram_halo}]]
+}
+set extra_straps {}
+foreach edge [lsort -unique $sram_edges] {
+    lassign $edge direction edge_y
+    set sign [expr {$direction eq "up" ? 1 : -1}]
+    set nearest {}
+    dict for {net first} $m6_first {
+        set distance Inf
+        for {set y [expr {$core_bottom + $first}]} {$y < $core_bottom + [lindex $frozen_core 1]} {set y [expr {$y + $m6_pitch}]} {
+            set beyond [expr {$sign * ($y - $edge_y)}]
+            if {$beyond > 0.144 && $beyond < $distance} { set distance $beyond }
+        }
+        dict set nearest $net $distance
+    }
+    dict for {net distance} $nearest {
+        if {$distance <= $m6_pitch / 2} continue
+        # clear of the other net's strap, else midway between the two
+        set other [dict get $nearest [expr {$net eq "VDD" ? "VSS" : "VDD"}]]
+        set beyond 1.2
+        if {abs($other - $beyond) < 1.5} { set beyond [expr {($other + $distance) / 2}] }
+        lappend extra_straps [list $net [expr {$edge_y + $sign * $beyond - $core_bottom}]]
+    }
+}
+foreach strap [lsort -unique $extra_straps] {
+    lassign $strap net offset
+    puts [format "pdn: extra M6 %s strap at %.3f um" $net [expr {$core_bottom + $offset}]]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -offset $offset -pitch $m6_pitch -number_of_straps 1 -nets $net
+}
+
 # M7 straps across the M6 and M8 straps
 # Stacking M8 straight on M6 left a continuous M7 bar in every via stack (360 um long, 0.288 um tall), which
 # breaks the deck's 640 nm maximum horizontal width of M7 (M7.W.2) and left M7 to signals only between the bars,
