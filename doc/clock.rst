@@ -141,6 +141,70 @@ spread at every corner. The tree built for M7's RC brought the latest
 register 3.5 ps earlier than run 013's and widened the skew by 10 ps, far
 less than the 20 to 26 ps that global routing had promised.
 
+Stage budget
+------------
+
+On the frozen outline the farthest region lies about 380 µm of wire from the
+clock pin. At SS an SLVT BUFx24 with a few tens of femtofarads costs 25 to 35
+ps, a clock gate with its load 30 to 40 ps, and 100 µm of M7 about 10 ps of
+wire delay plus the slower input edge it gives the next stage. The 320 ps aim
+then allows about nine stages from the pin to a register, with the wire, and
+the 350 ps limit about ten.
+
+.. list-table:: Stage budget at SS against the trial tree built by script (run 017, placement estimates)
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+     - Trial, latest register (ps)
+   * - pin and root buffer, trunk to the die centre (181 µm)
+     - 60
+     - 101.3 at the centre buffer's output
+   * - H to the half and slice nodes (two stages, 150 µm)
+     - 70
+     - 101.6
+   * - region tap
+     - 30
+     - 32.0
+   * - clock gate, or a mid buffer on a free tap
+     - 40
+     - 79.6, a gate with a delay buffer ahead of it
+   * - mid buffer behind a gate spread over its staging rows
+     - 35
+     - 41.9
+   * - leaf buffer and its wires
+     - 35
+     - 41.3
+   * - total
+     - 270 (free) to 320 (gated)
+     - 397.7
+
+Scripted tree
+-------------
+
+Run 017 tried a tree built by script (``flow/clock_top.tcl``, selected with
+``P2PR_CLOCK_TREE=scripted``): a root buffer at the pin, a trunk to the die
+centre, an H of BUFx24 to one node per slice, and two taps per region (half a
+slice), one for the region's clock gates and one for its free-running sinks.
+Each gate was placed at the centroid of its registers. The builder first
+built the local trees below the taps and the gates, and put a root buffer and
+three or four levels below each, so the latest registers were at 450 to 520 ps.
+The script then built the local trees itself, with two levels below a
+free-running tap (mid and leaf buffers over clusters of at most 24 sinks
+within 30 µm) and leaf buffers behind each gate. Balancing added delay
+buffers ahead of the early taps and gates.
+
+The taps were reached at 235 ps, far over the budget, because each H stage
+drives 30 to 50 fF over 90 to 180 µm and sees 40 to 90 ps input edges. The
+gated registers came last: a staging row's 128 registers spread over the
+whole staging area, so its gate drove ten to fourteen leaf buffers (63 fF,
+105 ps) or a mid buffer. Before balancing the groups spread from 297 to 400
+ps; after it the registers lay at 375 to 430 ps against 342 to 407 ps for the
+builder's tree on the same placement, so the builder's tree is kept.
+Clusters of 20 within 40 µm in the builder, with the gates at their
+centroids, put the latest register at 439 ps and left 244 register clock pins
+over 72 ps at SS, so run 015's clusters are kept as well.
+
 Open items
 ----------
 

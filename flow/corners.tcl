@@ -23,3 +23,22 @@ proc report_corner_slack {stage} {
             [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
     }
 }
+
+# register clock pins at the slow corner, clock gates and SRAMs left out: latency, and slew against the
+# 55 ps aim at TT, which is about 72 ps at SS
+proc report_clock_sinks {stage} {
+    set latencies {}
+    set slews {}
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master] || $master eq $::sram_master} continue
+        lappend latencies [get_property $pin arrival_max_rise]
+        set slew [get_property $pin slew_max]
+        lappend slews $slew
+        if {$slew > 72.0} { incr over }
+    }
+    puts [format "%s: %d register clock pins, latency %.1f to %.1f ps, mean %.1f ps; slew up to %.1f ps, %d over 72 ps" \
+        $stage [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+        [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [tcl::mathfunc::max {*}$slews] $over]
+}

@@ -49,16 +49,48 @@ foreach inst [$block getInsts] {
 # tree
 # With M5's clock RC every H-tree level cost a buffer, about ten stages from the pin to a register, and LVT
 # buffers put the registers' mean latency near 450 ps at SS. SLVT buffers brought it to about 400 ps, and M7's
-# RC to about 360 ps.
+# RC to about 360 ps. A top tree built by script (clock_top.tcl, run 017) reached the taps at 235 ps and the
+# latest gated registers at 400 to 420 ps, no earlier than the builder's, so the builder's tree is kept.
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-# The builder's own rule is left off, since repair after it stops with ODB-0445, and so are its dummy loads,
-# because it looks for them among SLVT inverters and finds no placed master (CTS-0118).
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set clock_tree_style [expr {[info exists ::env(P2PR_CLOCK_TREE)] ? $::env(P2PR_CLOCK_TREE) : "builder"}]
+if {$clock_tree_style eq "scripted"} {
+    # row clock gates at the centroid of their registers
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach pin [$gated getITerms] {
+            if {[$pin getIoType] ne "INPUT"} continue
+            lassign [$pin getAvgXY] -> x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set master [$inst getMaster]
+        $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2)}] \
+            [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2)}]
+        lappend gates $inst
+    }
+    detailed_placement
+    puts "cts: [llength $gates] clock gates at their registers' centroid"
+
+    source $flow_dir/clock_top.tcl
+} else {
+    # Clusters of 20 sinks within 40 um, with the row gates at their registers' centroid, put the latest register
+    # at 439 ps and left 244 clock pins over 72 ps at SS (run 017), against 400 ps for run 015's settings below.
+    # The builder's own rule is left off, since repair after it stops with ODB-0445, and so are its dummy loads,
+    # because it looks for them among SLVT inverters and finds no placed master (CTS-0118).
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+        -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none \
+        -dont_use_dummy_load
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 # mean register latency at the slow corner, clock gates and SRAMs left out
 set latencies {}
@@ -148,6 +180,7 @@ foreach iterm $sram_clocks {
         [get_property [get_pins $name] arrival_max_rise] $register_latency]
 }
 report_clock_latency
+report_clock_sinks 5_cts_tree
 
 # chains by clock leaf, ahead of hold repair
 source $flow_dir/scan_reorder.tcl

@@ -88,7 +88,7 @@ CLOCK_TIMEOUT := timeout 3600
 
 cts: place
 	@$(STAGE) $(FLOW_OUT)/5_cts.key $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/logs/5_cts.log \
-	  -- $(FLOW_OUT)/4_place.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/scan_reorder.tcl \
+	  -- $(FLOW_OUT)/4_place.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/clock_top.tcl $(PROJECT_DIR)/flow/scan_reorder.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/cts.tcl
 
 groute: cts
@@ -101,8 +101,8 @@ route: groute
 	  -- $(FLOW_OUT)/6_1_grt.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/route.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/route.tcl
 
-# repair on extracted parasitics of the routed database, and a new detailed route; not ahead of finish, because
-# the router takes up every net again
+# slew and hold repaired on the routed database's extracted parasitics, then a detailed route of the nets whose
+# pins changed
 repair: route
 	@$(STAGE) $(FLOW_OUT)/6_repair.key $(FLOW_OUT)/6_repair.odb $(FLOW_OUT)/logs/6_repair.log \
 	  -- $(FLOW_OUT)/6_route.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/extract.tcl \

@@ -12,24 +12,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_wire_rc -clock -layer $clock_wire_layer
 file mkdir $flow_out/reports
 
-# register clock latency at the slow corner (clock gates and SRAMs left out), for judging a tree before routing
-proc report_register_latency {stage} {
-    set latencies {}
-    foreach pin [all_registers -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match ICG* $master] || $master eq $::sram_master} continue
-        lappend latencies [get_property $pin arrival_max_rise]
-    }
-    puts [format "%s: %d register clock pins, latency %.1f to %.1f ps, mean %.1f ps" $stage [llength $latencies] \
-        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
-        [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
-}
-
 # global route, which must leave no overflow
 global_route -congestion_report_file $flow_out/reports/6_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack 6_1_grt
-report_register_latency 6_1_grt_first
+report_clock_sinks 6_1_grt_first
 
 # setup repair on global-route parasitics
 global_route -start_incremental
@@ -41,11 +28,16 @@ global_route -end_incremental -congestion_report_file $flow_out/reports/6_1_grt_
 # hold repair
 # On global-route parasitics hold repair is far too slow here: 6,455 endpoints had not finished in an hour, and
 # 935 endpoints within 8 ps had not passed the first iteration in ten minutes (run 014). Hold is repaired on
-# placement parasitics, with the clock wires' RC as in the tree stage, and the design routed again. Run 013
-# lost 11 ps of fast-corner hold from these estimates to global route and 7 ps more to extraction, which the
-# 20 ps margin covers. The setup margin covers the 30 ps that setup loses from placement to global route.
+# placement parasitics, with the clock wires' RC as in the tree stage, and the rest on the routed database's
+# extracted parasitics. Run 015's 20 ps margin on every endpoint added 57,021 buffers, most on scan links, and
+# still left 119 input-port paths into late-clocked ingress registers short at sign-off, so the margin now goes
+# on the input ports alone: their minimum delay is lowered by 15 ps for this repair. The setup margin covers the
+# 30 ps that setup loses from placement to global route.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 20 -setup_margin 30 -max_buffer_percent 40
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -min -15 [all_inputs -no_clocks]
+repair_timing -hold -hold_margin 5 -setup_margin 30 -max_buffer_percent 40
+read_sdc $project_dir/constraints/p2pr.sdc
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $flow_out/reports/6_1_grt_congestion.rpt -verbose
@@ -59,6 +51,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/6_1_grt_final_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack 6_1_grt_repair
-report_register_latency 6_1_grt
+report_clock_sinks 6_1_grt
 report_stage 6_1_grt
 write_stage $flow_out/6_1_grt.odb

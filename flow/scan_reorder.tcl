@@ -1,6 +1,6 @@
 # Reorders each scan chain by clock leaf once the tree is built. Every chain keeps its flops, its ports and its
-# length; inside a chain the flops that share a leaf net follow one another, and the leaf groups keep the order
-# in which they first appear along the chain's serpentine. A shift path between two flops of one leaf has no
+# length; inside a chain the flops that share a leaf net follow one another, and the leaf groups follow the tree,
+# siblings side by side. A shift path between two flops of one leaf has no
 # uncommon clock path, so it needs no hold buffer; only the steps from one leaf to the next remain to repair.
 set block [ord::get_db_block]
 
@@ -63,6 +63,40 @@ proc output_net {inst} {
     return $net
 }
 
+# the nets from the clock port down to a leaf, so that sorting by them puts sibling leaves side by side and a
+# link between leaf groups leaves the tree as late as it can
+proc ancestry {net_name} {
+    if {[info exists ::ancestry_of($net_name)]} { return $::ancestry_of($net_name) }
+    set names [list $net_name]
+    set net [$::block findNet $net_name]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input NULL
+        foreach pin {A CLK} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set input [$iterm getNet]; break }
+        }
+        if {$input eq "NULL"} break
+        set net $input
+        set names [linsert $names 0 [$net getName]]
+    }
+    set ::ancestry_of($net_name) $names
+    return $names
+}
+
+proc compare_ancestry {a b} {
+    set path_a [ancestry $a]
+    set path_b [ancestry $b]
+    set length [expr {min([llength $path_a], [llength $path_b])}]
+    for {set k 0} {$k < $length} {incr k} {
+        set order [string compare [lindex $path_a $k] [lindex $path_b $k]]
+        if {$order} { return $order }
+    }
+    return [expr {[llength $path_a] - [llength $path_b]}]
+}
+
 set instance_count [llength [$block getInsts]]
 set chain_file [open $flow_out/scan_chains.txt.partial w]
 set total 0
@@ -100,7 +134,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$leaf ne $previous_leaf} { incr steps_before }
         set previous_leaf $leaf
     }
-    set reordered [concat {*}[dict values $order]]
+    set reordered {}
+    foreach leaf [lsort -command compare_ancestry [dict keys $order]] {
+        lappend reordered {*}[dict get $order $leaf]
+    }
     incr steps_after [dict size $order]
     if {[llength $reordered] != [llength $flops]} { reorder_fail "chain $chain lost flops" }
 
