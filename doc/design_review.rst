@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each finding below changed the plan or was answered
 by it, and names the test or run that covers it. A second round on the plan
-added S1 to S4.
+added S1 to S4, and a third, on the clock, DFT and sizing changes after the
+first full pass (runs 013 and 015), added T1 to T6.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,57 @@ added S1 to S4.
        outside end of each path at every corner.
      - Port reference check on a database with a clock tree, which fails
        when the budgets are written on the bare clock (run 004).
+   * - T1
+     - A clock-path transition limit in the SDC would apply at every tree
+       pin and corner, while the clock aims at 55 ps only at TT register
+       pins. A leaf driven by a buffer at 55 ps at TT is about 72 ps at SS,
+       since the output slew of a BUFx24 rises by 1.30 to 1.35 from TT to
+       SS.
+     - high
+     - The SDC sets no clock-path transition limit. If one is added, the
+       clock script reads every tree pin at SS, TT and FF in both modes,
+       ``make signoff`` fails on one over it, and the tree is built to it at
+       SS.
+     - The SDC as it stands (no ``set_max_transition -clock_path``); the
+       tree stage reports register clock pins over 72 ps at SS (run 017).
+   * - T2
+     - Skew has no margin for the kit update. A row gate driving 80 µm of M2
+       to M5 gains about 2 fF under the update and moves its registers about
+       5 ps later, so run 015's 76.2 ps at SS would end near 81 ps, and the
+       ECO cannot rebuild the tree.
+     - medium
+     - The closure aims at 70 ps or less of skew at every corner, and the
+       clock figures are read on the updated RC before the tree is frozen.
+     - Timing of the closed database on the updated RC
+       (``make updated-rc-timing``), and the clock script on the ECO
+       database.
+   * - T3
+     - Floorplan and Power still gave the trial die of 281 × 176 µm. On the
+       frozen 362.61 × 226.80 µm outline the farthest tap lies about 380 µm
+       from the clock pin, 30% more than the stage budget assumed.
+     - medium
+     - Floorplan and Power are restated on the frozen outline, and the stage
+       budget is derived from it.
+     - Stage budget in the Clock tree document against the trial tree of
+       run 017.
+   * - T4
+     - Sizing counted 24 staging rows of 18-beat TLPs while Packets and
+       Units kept 17 beats and 23 rows; the RTL carries 18 beats.
+     - low
+     - Packets, Units and Memories say 18 beats and 18 × ``STAGE_DEPTH`` + 6
+       rows.
+     - Errors run: 256-byte TD = 1 writes to a peer and to host.
+   * - T5
+     - The DFT section cited a run by its number only.
+     - low
+     - The section states what that run did.
+     - None needed.
+   * - T6
+     - Local trees built below equal-length taps differ in delay between
+       regions (gated staging rows, the centre, the host column), which
+       brings back the imbalance of a hand-built trunk.
+     - medium
+     - Early taps are delayed to match the latest region once the local
+       trees are built and measured.
+     - The scripted tree's balancing step (run 017), and the clock script's
+       skew at every corner with the SRAM clock pins included.

@@ -242,10 +242,18 @@ Sizing
 
 ``STAGE_DEPTH`` is the number of 18-beat TLPs each staging buffer holds, 1 to
 4. Each step adds 18 rows of 128 bits in each of the eight staging buffers,
-about 18,400 flops with their read multiplexers. The first synthesis counts
-instances at depth 2, and the depth is set to the value that gives the count
-nearest 50,000. The locked cell ceiling is 100,000. The trial synthesis and
-the chosen depth are recorded in the run table.
+about 18,400 flops with their read multiplexers. The first synthesis counted
+165,311 instances at depth 1 and 200,532 at depth 2, with 44,622 and 63,254
+flops, so depth 1, the value nearest the planned 50,000 instances, is set.
+
+The design's size is the measured one, not the planned one: about 141,000
+cells besides buffers and ties at depth 1 with the light mapping (141,223 in
+run 015), plus the eight SRAMs. The flops set the count. Each port's 24
+staging rows of 128 bits and the two-entry output buffers of the queues and
+the host streams hold most of the 44,622 flops, and their read and load
+multiplexers most of the logic. Function is neither padded nor cut to move
+the count toward 50,000. The locked cell count stays at 100,000, and the
+synthesized netlist must stay within sign-off's allowance of 1.5 times that.
 
 Clock
 -----
@@ -260,9 +268,10 @@ the kit's rule that every shape is a rectangle where they meet vias and
 narrower pins (run 013). Each SRAM clock pin is disconnected before tree
 building, then driven by its own buffer off the nearest tap and balanced
 before timing repair. Flops are LVT, and the clock buffers are SLVT because
-the insertion delay needs them (run 010). The first closure aims
-at 300 ps of insertion delay, because the kit update adds capacitance to the
-leaf wiring and the ECO cannot rebuild the tree.
+the insertion delay needs them (run 010). The first closure aims at 320 ps or
+less of insertion delay at SS, 70 ps or less of skew at every corner and 55 ps
+or less of clock-pin slew at TT, because the kit update adds capacitance to
+the leaf wiring and the ECO cannot rebuild the tree.
 
 Port delays are referenced to the mean clock arrival at the registers, so the
 neighbouring root ports, which are built to the same insertion delay, are
