@@ -80,6 +80,8 @@ if {$clock_tree_style eq "scripted"} {
     puts "cts: [llength $gates] clock gates at their registers' centroid"
 
     source $flow_dir/clock_top.tcl
+} elseif {$clock_tree_style eq "cloned"} {
+    source $flow_dir/clock_clone.tcl
 } else {
     # Clusters of 20 sinks within 40 um, with the row gates at their registers' centroid, put the latest register
     # at 439 ps and left 244 clock pins over 72 ps at SS (run 017), against 400 ps for run 015's settings below.

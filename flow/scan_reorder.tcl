@@ -97,6 +97,16 @@ proc compare_ancestry {a b} {
     return [expr {[llength $path_a] - [llength $path_b]}]
 }
 
+# every pin but SI keeps its net, which is checked after the restitch
+set pin_nets [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" || [$iterm isSpecial]} continue
+        set net [$iterm getNet]
+        dict set pin_nets [$iterm getId] [expr {$net eq "NULL" ? 0 : [$net getId]}]
+    }
+}
+
 set instance_count [llength [$block getInsts]]
 set chain_file [open $flow_out/scan_chains.txt.partial w]
 set total 0
@@ -142,7 +152,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[llength $reordered] != [llength $flops]} { reorder_fail "chain $chain lost flops" }
 
     # restitch: the first SI where the old first one was fed, each next SI from the previous flop's QN, and the
-    # last QN onto the path to scan_out
+    # last QN straight onto scan_out
+    # Moving the first pin of the old path to scan_out instead moved functional loads whenever a buffer on that
+    # path also drove logic: in run 017 a slew buffer on a staging flop's QN went over to another chain's last flop,
+    # and the final netlist failed the bench. The old path's buffers are left idle and removed below.
     set previous [[[lindex $flops 0] findITerm SI] getNet]
     foreach inst $reordered {
         set si [$inst findITerm SI]
@@ -150,18 +163,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $si connect $previous
         set previous [output_net $inst]
     }
-    if {$exit_pin eq "NET"} {
-        $out_port disconnect
-        $out_port connect $previous
-    } else {
-        $exit_pin disconnect
-        $exit_pin connect $previous
-    }
+    $out_port disconnect
+    $out_port connect $previous
     incr total [llength $reordered]
     puts $chain_file "chain $chain length [llength $reordered]"
     foreach inst $reordered { puts $chain_file [$inst getName] }
 }
 close $chain_file
+
+set moved {}
+dict for {id net_id} $pin_nets {
+    set iterm [odb::dbITerm_getITerm $block $id]
+    set net [$iterm getNet]
+    if {$net_id != ($net eq "NULL" ? 0 : [$net getId])} { lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+}
+if {[llength $moved]} { reorder_fail "[llength $moved] pins besides SI changed nets, first [lindex $moved 0]" }
 file rename -force $flow_out/scan_chains.txt.partial $flow_out/scan_chains.txt
 
 # buffers and nets that carried only a chain link and now drive nothing
