@@ -20,15 +20,21 @@ edge, and configuration, clock and scan on the west edge.
 
 The design is **not signed off**. The full-size netlist has been taken through
 every stage to a routed database with no router marker, a GDS and extracted
-timing twice. On run 013's database `signoff run signoff/p2pr.toml` ran to its
-end in both modes and left five checks open. Run 015 took the fixes that run
-called for (a power grid within the deck, a lighter synthesis mapping, more
-hold margin, slew repair on global-route parasitics, clock wires on M5 to M7)
-and was judged by `signoff run --only` on the checks that those changes touch:
-size, DRC, LVS, drop, timing, electrical, clocks, structure, equivalence, RTL
-match and gate-level simulation. A full run takes 2 h 40 min on this machine
-and has not yet been made on run 015's database. The misses are listed below
-and in `signoff/pending`.
+timing three times. On run 013's database `signoff run signoff/p2pr.toml` ran
+to its end in both modes and left five checks open. Run 015 took the fixes
+that run called for and was judged by `signoff run --only`; its database is
+the best one so far, and its figures stand in the table below.
+
+Run 017 fixed the power grid beside the SRAMs, ordered the scan chains by the
+clock tree and put the hold margin on the input ports alone, which cut the
+hold buffers from 57,021 to 16,508 and the sign-off hold misses from 122 to
+68, none from a port. Its final netlist failed the workload in sign-off's
+gate-level simulation, because the scan reorder had moved a functional buffer
+onto another chain's last flop. The reorder is fixed and now fails the stage
+on any such move, and the database must be rebuilt from the tree stage
+(runs/017). The clock insertion delay stays open after four attempts, the
+last two being a tree built by script and clock gates cloned down to their
+registers' clusters at the tree stage.
 
 ### RTL freeze
 
@@ -40,17 +46,19 @@ a review finding or a failing test.
 
 ### Targets
 
+Run 015's figures come from the flow at commit 1c62723 and run 017's from commit acdb03c.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.25 ns | setup WNS +76.3 ps at the slow corner and +296.4 ps at the fast one, extracted in the flow | 015 |
 | setup in sign-off | not negative | +84.2 ps at SS in func | 015 `--only` |
-| hold | not negative | -20.8 ps at FF on 122 of 91,612 endpoints and -10.0 ps at TT on 10, in both modes, 119 of the FF misses from input ports; +4.2 ps at SS | 015 `--only` |
+| hold | not negative | -20.8 ps at FF on 122 of 91,612 endpoints and -10.0 ps at TT on 10, in both modes, 119 of the FF misses from input ports; +4.2 ps at SS (run 017: -9.9 ps at FF on 68, none from a port) | 015 `--only` |
 | slew | Liberty's and the SDC's limits | 2 misses at SS, worst 348 ps against 320 ps; none at TT and FF | 015 `--only` |
 | clock-pin slew | 60 ps at TT | 104.5 ps on 208 of 44,622 register clock pins (run 013: 90.1 ps on 17) | 015 `--only` |
 | clock insertion delay | 350 ps at every corner | 393.1 ps at SS, 314.8 at TT, 277.4 at FF, SRAM clock pins included | 015 |
 | clock skew | 80 ps at every corner | 76.2 ps at SS, 68.4 at TT, 67.3 at FF | 015 |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 015 |
-| instances | about 50,000, sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (151,840 in run 013); 226,388 instances routed, with 57,021 hold buffers, taps and SRAMs included | 015 |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (151,840 in run 013); 226,388 instances routed in run 015 with 57,021 hold buffers, and 177,135 in run 017 with 16,508, taps and SRAMs included | 015, 017 |
 | outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen, 48.6% at the floorplan, 58% routed | 015 |
 | pin edges and order | as planned | floorplan check passed on the placed database | 015 |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, 0 antenna violations | 015 |
@@ -65,29 +73,31 @@ a review finding or a failing test.
 
 The open items, each with its figure in `signoff/pending`:
 
-- The clock insertion delay misses 350 ps at SS by 43 ps. The wire from the
-  west pin to the die centre and eight to ten SLVT buffers on the builder's
-  H-tree set it. Three attempts missed it: the builder's own settings (runs
-  010 and 013, only SLVT buffers helped), and a tree built for M7's RC with
-  the clock held to M5 to M7 once the power grid left M7 free (runs 014 and
-  015, 3.5 ps gained on the routed database). Fewer stages are needed (the
-  Clock tree document, Open items).
-- Hold misses of up to 20.8 ps at FF and 10.0 ps at TT, almost all on input
-  ports into the ingress registers, whose clock arrives later than the mean
-  arrival that port budgets count from. The post-route repair stage
-  (`make repair`) would take them, and its detailed route takes up every net
-  again, about as long as the first route.
-- Clock-pin slew: run 013's database had 17 register clock pins over 60 ps
-  at TT. Run 015's tree, built for M7's RC, leaves longer leaf wires, and on
-  global-route parasitics at SS 334 pins were over 60 ps against 38 for run
-  013's tree. Sign-off reads 208 pins over at TT, worst 104.5 ps. The leaf
-  nets need buffering of their own after the tree.
-- Two slew misses at SS, worst 348 ps against 320 ps (69 in run 013).
-- Static drop on VSS is 3.03% against 3%, at spots 20 to 21 mV deep in the
-  strip just above the north SRAMs (run 015). Run 013's grid, whose M8 straps
-  stood straight on the M6 straps, read 1.37%. The new grid joins M6 to M8
-  only where an M7 strap crosses, every 10.8 µm, and that strip needs more
-  of those joins.
+- The clock insertion delay misses 350 ps at SS: 393.1 ps in run 015 and
+  408.1 ps in run 017, whose skew of 83.6 ps also breaks the 80 ps limit.
+  Four attempts missed it: the builder's own settings (runs 010 and 013),
+  a tree built for M7's RC on M5 to M7 (runs 014 and 015), a tree built by
+  script from the pin with an H to one tap per region, and clock gates
+  cloned down to clusters of their registers (run 017, judged at the tree
+  stage). The scripted tree reached its taps at 235 ps; the cloned gates gave
+  the best spread and no clock pin over the slew aim, but the builder's
+  leaves above them leave a 1% tail from 413 ps (the Clock tree document,
+  Stage budget and Scripted tree).
+- Hold misses of up to 9.9 ps at FF on 68 endpoints inside the queues (run
+  017); run 015 missed by up to 20.8 ps, almost all on input ports. The
+  post-route repair stage (`make repair`) takes them on extracted
+  parasitics, and its detailed route takes up every net again.
+- Clock-pin slew at TT: 208 register clock pins over 60 ps in run 015,
+  worst 104.5 ps, on the leaves of the gated staging rows. The builder's
+  tree in run 017 left 207 pins over 72 ps at SS at the tree stage; cloned
+  gates left none.
+- Slew at SS on 31 pins in run 017, worst 332 ps against 320 ps, and on the
+  clock gates' scan-enable pins at TT and FF (2 pins in run 015).
+- Static drop on VSS is 3.03% against 3% in the strip above the north SRAMs
+  (run 015). Run 017 adds an M6 strap of the far net beside every SRAM edge;
+  its drop was not measured, because the workload failed on its netlist.
+- Run 017's final netlist fails gate-level simulation (scan reorder fault,
+  fixed in the flow, database not rebuilt).
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
@@ -126,8 +136,9 @@ project's own scripts cover only what it does not: the scan shift, the
 four-state reset simulation, clock insertion and skew, utilization, SLVT
 share, pin sides and order, and the depth sweep. No item of the command is open as a fault of the tool.
 
-A cold `make ci` took 30 minutes on this machine, over the
-20-minute aim.
+With the bench, coverage and mutants beside the flow, a cold `make ci` took
+17 minutes 47 seconds on a clean clone with an empty HOME, on 7 cores while a
+detailed route held the rest of the machine.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
