@@ -66,6 +66,10 @@ the Clock tree document.
      - 323.0 to 423.6
      - 359.4
      - 0, up to 71.7 ps
+   * - the same, clock wires over 80 µm repeated after the tree
+     - 370.5 to 496.5
+     - 409.4
+     - 0, up to 71.7 ps
 
 The scripted tree reached its taps at 235 ps: each H stage drives 30 to 50 fF
 over 90 to 180 µm and gets input edges of 40 to 90 ps. Its gated registers
@@ -148,6 +152,9 @@ hold at FF.
      - 2 pins at SS, worst 348 ps
      - 31 pins at SS, worst 332 ps; 1 at TT and 10 at FF, on clock gates'
        SE pins (326 to 334 ps)
+   * - clocks, clock-pin slew at TT
+     - 104.5 ps on 208 pins
+     - 102.1 ps on 240 pins
    * - ir
      - VSS 3.03%, VDD 1.77%
      - not measured: the workload failed on the final netlist (below)
