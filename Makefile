@@ -28,9 +28,10 @@ depth-sweep:
 depth-sweep-selftest: depth-sweep
 	scripts/depth_sweep_selftest.sh
 
-# the whole build to GDS, then the project's checks and the sign-off run, which all run even when one fails
+# the whole build to GDS, the project's checks and the sign-off run, then the ECO with its checks and sign-off run,
+# which all run even when one fails
 SIGNOFF_CHECKS := xcheck xcheck-selftest check-floorplan-selftest check-clock check-clock-selftest \
-  check-port-reference-selftest check-cells-selftest scan-shift-selftest depth-sweep-selftest
+  check-port-reference-selftest check-cells-selftest scan-shift-selftest depth-sweep-selftest views-selftest
 
 xcheck-selftest:
 	scripts/reset_xcheck_selftest.sh
@@ -43,6 +44,13 @@ signoff: finish
 	done; \
 	echo "== signoff run"; \
 	signoff run signoff/p2pr.toml || failed="$$failed signoff"; \
+	echo "== eco"; \
+	if $(MAKE) --no-print-directory eco; then \
+	  $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	  $(MAKE) --no-print-directory eco-views || failed="$$failed eco-views"; \
+	  echo "== signoff run, ECO"; \
+	  signoff run signoff/p2pr_eco.toml || failed="$$failed signoff-eco"; \
+	else failed="$$failed eco"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

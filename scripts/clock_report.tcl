@@ -109,8 +109,10 @@ if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
     write_db $odb
 }
 if {![$block designIsRouted 0]} { fail "[file tail $odb] is not routed" }
+set rules [expr {[info exists ::env(CLOCK_RULES)] ? $::env(CLOCK_RULES) : "$platform_dir/rcx_patterns.rules"}]
+if {![file readable $rules]} { fail "cannot read the extraction rules $rules" }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 set spef $work/p2pr.spef
 write_spef $spef
 

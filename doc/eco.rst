@@ -1,0 +1,184 @@
+Kit update and ECO
+==================
+
+``p2pr`` is closed on the installed ASAP7 kit and then taken through the kit
+update by an ECO on the closed routed database. The RTL, constraints and flow
+scripts stay as they are, so ``make finish`` still rebuilds the closed
+database, and the ECO is a script that starts from it. The outline, the pins,
+the SRAM placement and the clock tree are kept, and the ECO database is
+signed off against the same limits as the closed one, on the updated
+extraction rules.
+
+Kit update
+----------
+
+The update bans a set of cells and raises the wire capacitance per unit
+length on M2 to M5 by 15%, in the router's layer RC and in the extraction
+rules alike. Nothing of the kit is committed. ``make kit`` runs
+``eco/kit.tcl``, which writes an updated copy of the parts that change to
+``build/kit`` (``KIT_DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Source in the platform
+     - Change
+   * - ``setRC.tcl``
+     - ``setRC.tcl``
+     - ``set_layer_rc -capacitance`` of M2, M3, M4 and M5 times 1.15
+   * - ``rcx_patterns.rules``
+     - ``rcx_patterns.rules``
+     - coupling and fringe capacitance of every table row of a wire on M2
+       to M5 (OVER, UNDER, OVERUNDER, DIAGUNDER) times 1.15, 1,240 rows
+   * - ``banned_cells.txt``
+     - the SS Liberty of LVT, RVT and SLVT
+     - the banned cells and their class, one a line
+
+Resistance is unchanged in both files, and so are the averaged
+``set_wire_rc`` lines of ``setRC.tcl``, which serve only estimates before
+global routing. A wire on M1, M6 or M7 keeps its own capacitance, including
+its coupling to a neighbour on M2 to M5.
+
+The banned list is derived from the five Liberty groups that the flow reads
+(AO, INVBUF, OA, SEQ, SIMPLE) in LVT, RVT and SLVT, by this rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rule
+     - Cells
+   * - ``drive``
+     - an inverter or buffer (one input, function ``A`` or ``!A``) whose
+       drive in the name is below x2, where x1 is 1, xp67 is 0.67 and x5p33
+       is 5.33, in every Vt
+     - 21 (INVx1, INVxp33, INVxp67, HB1xp67 to HB4xp67)
+   * - ``slvt-flop``
+     - a cell with an ``ff`` group in the SLVT library
+     - 17 (DFF* and SDF*)
+   * - ``complex``
+     - an AOI or OAI cell with more than four inputs, in every Vt, the
+       compound inverting gate A2O1A1O1Ixp25 counted among them
+     - 66
+
+The list holds 104 cells. Latches and clock gates are not flops under this
+rule, and the non-inverting AO and OA cells stay allowed at any input count.
+
+ECO
+---
+
+``make eco`` starts from the finishing stage's database
+(``ECO_INPUT``, by default ``$(FLOW_OUT)/6_final.odb``) and never rebuilds it,
+so ``make finish`` must have run. It writes to ``ECO_OUT`` (by default
+``build/eco``) in three steps, each kept while its inputs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Writes
+   * - extraction of the closed database on the updated rules
+     - ``eco/extract.tcl``
+     - ``6_eco_input.spef``
+   * - cell replacement, repair, legalisation, incremental global route
+     - ``eco/eco.tcl``
+     - ``6_eco_groute.odb``
+   * - detailed route, fill, views
+     - ``eco/route.tcl``
+     - ``6_eco.odb``, ``6_eco.def``, ``6_eco.gds``, ``6_eco.v`` (without
+       fill and taps), ``6_eco.spef`` (updated rules)
+
+The ECO session reads the slow and fast corners as the flow sets them up,
+the updated layer RC and the extracted parasitics of the closed database at
+both corners. The kit update's banned list, the flow's own dont-use list and
+SLVT are kept out of every repair. Fillers are removed first. Every banned
+instance is then replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Replacement
+   * - inverter below x2
+     - INVx2 of the same Vt, in place
+   * - buffer below x2 (HB*xp67)
+     - BUFx2 of the same Vt, in place
+   * - SLVT flop
+     - its LVT twin, in place
+   * - AOI221, OAI221
+     - AO22x1 or OA22x2 of the first four inputs, then NOR2x1 or NAND2x1 with C
+   * - AOI222, OAI222
+     - AO22x1 or OA22x2 of A and B, then AOI21x1 or OAI21x1 with C1 and C2
+   * - AOI32, OAI32
+     - AND3x1 or OR3x1 of A1 to A3, then AOI21x1 or OAI21x1 with B1 and B2
+
+A banned cell with no replacement in this table stops the ECO with an error.
+
+The swapped cells are legalised with every other cell locked, and their nets
+lose their wires. These nets keep the closed database's global route, and the
+detailed router extends a guide to a pin that moved out of it. The
+incremental global route is left to the split gates and to what repair adds,
+because on a routed database the global router counts the routed wires and
+every guide alike. In a first trial that took up 8,678 of the swapped
+cells' nets, it had not finished after 25 minutes.
+
+Repair then mends slew and load limits with a 10% margin, setup, and hold
+with a 5 ps margin, at both corners, on the extracted parasitics. Cells that
+repair adds have no extracted parasitics, and are estimated without wires
+(EST-0027). The clock buffers are kept out of repair, so the tree keeps its
+masters and places. The clock gates are not marked, because repair would
+stop with RSZ-3006 where it buffers ``scan_en`` to their SE pins. New and
+changed cells are legalised with the rest locked, their nets lose their
+wires, and the incremental global route runs with ``-allow_congestion``.
+Without it the global router would rip up and reroute every net through a
+gcell that the routed wires overflow in its model.
+
+The detailed router takes a net with wires as routed, so its first three
+passes route only the nets without wires. The rows are filled as in the
+finishing stage, and the views are written as there.
+
+Running
+-------
+
+.. code-block:: sh
+
+   make finish
+   make kit
+   make eco THREADS=4
+   make eco-checks
+   signoff run signoff/p2pr_eco.toml
+
+``make check-banned BANNED_ODB=...`` counts banned instances on any
+database, and ``make updated-rc-timing UPDATED_ODB=...`` times any routed
+database on the updated rules without changing it. ``UPDATED_RULES`` points
+it at other rules, for example the platform's, for a comparison.
+
+.. list-table:: Checks on the ECO database (``make eco-checks``)
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``check-banned-selftest``
+     - no banned instance (``scripts/check_banned.tcl``), and each
+       ``tests/cases/banned_*.tcl`` case fails on its own class
+   * - ``eco-clock``
+     - insertion delay and skew at SS, TT and FF in both modes on the
+       updated rules (``scripts/clock_report.tcl`` with ``CLOCK_RULES``)
+   * - ``eco-scan-shift``
+     - shift through all 16 chains of the ECO netlist against the closed
+       database's chain list
+   * - ``eco-cells``
+     - SLVT share and SLVT flops (``scripts/check_cells.tcl``)
+
+``signoff/p2pr_eco.toml`` includes the same locked limits and power sources
+as ``signoff/p2pr.toml``, reads ``6_eco.odb`` and ``6_eco.gds`` (the folder
+is the entry ``eco`` of ``[vars]``), times every corner on
+``build/kit/rcx_patterns.rules``, and freezes the pins, their order, the
+outline and the placement against ``build/flow/6_final.odb``.
+
+Results
+-------
+
+RESULTS

@@ -116,7 +116,7 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as CI runs them: lint, `signoff` lock, design, bench, coverage and mutants, the four-state reset check and its failing case, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check's failing cases |
-| `make signoff` | the whole build to GDS, then every project check below and the full `signoff run`; all of them run, and the failures are listed at the end |
+| `make signoff` | the whole build to GDS, every project check below and the full `signoff run`, then the ECO, its checks and views and `signoff run signoff/p2pr_eco.toml`; all of them run, and the failures are listed at the end |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | `signoff run` of the bench alone |
 | `make model` | the Murphi ordering models (outside CI) |
@@ -128,7 +128,12 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make check-cells-selftest` | threshold-voltage shares and SLVT flops on the final database, and the cases that must fail |
 | `make scan-shift-selftest` | a shift through all 16 chains of the final netlist against the chain list, and the cases that must fail |
 | `make depth-sweep-selftest` | the workload and rate streams at `STAGE_DEPTH` 1 to 4 (design review R2), and the cases that must fail |
-| `make repair` | repair on the routed database's extracted parasitics and a new detailed route; `finish` reads the routed database directly, because the router takes up every net again and the round costs about as much as the first route |
+| `make repair` | hold, slew and load repair on the routed database's extracted parasitics and a detailed route of the changed nets (runs/016); not ahead of `finish`, because the router still takes up every net |
+| `make views`, `make eco-views`, `make views-selftest` | the hand-off views of the closed and the ECO database (GDS, netlists, LEF, slow and fast Liberty, SPEF, SDC of each mode) and their check, with failing cases |
+| `make kit` | the kit update in `build/kit`: layer RC and extraction rules with 15% more capacitance on M2 to M5, and the banned-cell list from the Liberty |
+| `make eco`, `make eco-checks` | the ECO on the closed database (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO database |
+| `make check-banned-selftest` | banned instances on the ECO database, and the cases that must fail |
+| `make updated-rc-timing UPDATED_ODB=...` | setup, hold and clock figures of a routed database on the updated extraction rules |
 | `make power-sources` | writes the bump feed points of `signoff/p2pr.power.toml` from the power grid |
 
 `signoff` itself measures timing, routing, DRC, LVS, power and drop. The
