@@ -181,4 +181,9 @@ outline and the placement against ``build/flow/6_final.odb``.
 Results
 -------
 
-RESULTS
+The ECO has not yet run to its end. On run 015's database the steps up to
+the incremental global route ran, and the detailed route was stopped before
+its first pass ended, so there is no ECO database, and neither
+``make eco-checks`` nor ``signoff/p2pr_eco.toml`` has been run. The
+banned-cell check fails on run 017's final database as it should, on its
+INVx1 and AOI221x1 instances.

@@ -166,12 +166,16 @@ wires and stood at 1:52 and 13 GB at the same point. The process held 32 GB
 by then and was stopped. The stage now clears the guides of every net that
 keeps its wires, so that only the 709 nets without wires carry guides.
 
-RESULTS_ROUTE
+The second attempt, with the guides cleared, reached the router's first pass
+at 10.0 GB (10.5 GB peak) against 21.3 GB for the first, and was stopped
+there to free the machine for other runs, so it is not yet shown that the
+router keeps the routed nets or how long the pass takes.
 
 Sign-off
 --------
 
-RESULTS_SIGNOFF
+No repaired database was written, so sign-off has not judged one. The
+figures above are the flow's own, on run 015's extracted parasitics.
 
 Hold buffers by endpoint
 ------------------------
@@ -216,4 +220,8 @@ path.
 Not run
 -------
 
-RESULTS_NOTRUN
+- The detailed route of the repair stage to its end, and sign-off on its
+  database.
+- The hold-buffer count of run 017, whose scan reorder has since been fixed.
+- The repair stage stays out of the chain to ``finish`` until its route is
+  shown to take up only the changed nets.
