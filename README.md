@@ -142,8 +142,8 @@ four-state reset simulation, clock insertion and skew, utilization, SLVT
 share, pin sides and order, and the depth sweep. No item of the command is open as a fault of the tool.
 
 With the bench, coverage and mutants beside the flow, a cold `make ci` took
-17 minutes 47 seconds on a clean clone with an empty HOME, on 7 cores while a
-detailed route held the rest of the machine.
+17 minutes 47 seconds on a clean clone with an empty HOME on 7 cores beside a
+detailed route, and 18 minutes 38 seconds on a clean clone of commit b8024cf.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
