@@ -5,8 +5,12 @@ Clock tree
 west edge. It reaches 44,622 registers, 256 clock gates (``clock_gate``,
 ICGx2) and the clock pins of the eight queue SRAMs. About a third of the
 registers are free-running and two thirds sit behind the gates, mostly in the
-staging rows. The tree is built by the tool's tree builder in
-``flow/cts.tcl`` and measured on the routed database by
+staging rows. From run 018 each clock gate is cloned down to clusters of its
+registers (``flow/clock_clone.tcl``), and the tool's tree builder builds one
+tree from a root buffer at the pin to the gates' copies and the free-running
+registers (``flow/cts.tcl``). ``P2PR_CLOCK_TREE=builder`` selects the
+builder's own tree of runs 010 to 017, described below, and ``scripted`` the
+trial of run 017. The routed tree is measured by
 ``scripts/clock_report.tcl``.
 
 Structure
@@ -200,10 +204,64 @@ gated registers came last: a staging row's 128 registers spread over the
 whole staging area, so its gate drove ten to fourteen leaf buffers (63 fF,
 105 ps) or a mid buffer. Before balancing the groups spread from 297 to 400
 ps; after it the registers lay at 375 to 430 ps against 342 to 407 ps for the
-builder's tree on the same placement, so the builder's tree is kept.
+builder's tree on the same placement, so run 017 kept the builder's tree.
 Clusters of 20 within 40 µm in the builder, with the gates at their
 centroids, put the latest register at 439 ps and left 244 register clock pins
 over 72 ps at SS, so run 015's clusters are kept as well.
+
+Cloned clock gates
+------------------
+
+Run 018 routed the tree with cloned gates. Each of the 256 gates is copied
+once for each cluster of at most 24 of its registers within 30 µm, halving
+the register set at the median of its longer side until every part is small
+and short enough, and each copy (ICGx4 for more than eight registers, ICGx2
+otherwise) is placed at its cluster's centroid with the gate's clock, enable
+and test enable. 3,241 copies were added. A BUFx24 SLVT root buffer is held at
+the pin, and the builder, given only the root buffer's net, builds one tree
+to the copies and the free-running registers with the copies clustered in
+groups of ten within 40 µm and its levels balanced. No tree is built behind
+a copy.
+
+.. list-table:: Cloned gates, run 018 (run 017's builder tree in brackets)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Registers (ps)
+     - SRAM clock pins (ps)
+   * - SS
+     - 418.4 (408.1)
+     - 116.5 (83.6)
+     - 301.9 to 418.4
+     - 335.7 to 344.2
+   * - TT
+     - 346.5 (323.9)
+     - 106.8 (71.3)
+     - 239.7 to 346.5
+     - 266.3 to 272.4
+   * - FF
+     - 312.4 (281.4)
+     - 104.7 (66.3)
+     - 207.7 to 312.4
+     - 230.2 to 236.2
+
+At the tree stage the registers lay at 323.0 to 423.6 ps at SS on placement
+estimates, and no register clock pin was over 72 ps. Routed, the earliest
+register (a free-running one of port 1's staging buffer) came 21 ps earlier
+and the latest (a gated one of port 7's staging row 2) 5 ps earlier, so the
+skew grew from 100.6 ps at the tree stage to 116.5 ps, against 80. The late
+side is the builder's leaf level above the copies: a leaf buffer drives about
+ten copies spread over tens of microns, and at FF one such stage took 59.8 ps
+against 18 ps for a leaf of 30 free-running registers (run 018, sign-off's
+hold report). The same skew set run 018's hold misses at FF, from
+free-running ingress registers into gated staging rows. The cloned gates
+therefore need their own level between the tree and the copies, or the
+builder's leaves placed at the copies' centroids. The builder's tree of run
+017 remains the better one on insertion and skew. The flow still selects the
+cloned gates, because run 018's database and its ECO were built with them and
+``make finish`` must rebuild that database.
 
 Open items
 ----------

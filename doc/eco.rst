@@ -135,9 +135,17 @@ wires, and the incremental global route runs with ``-allow_congestion``.
 Without it the global router would rip up and reroute every net through a
 gcell that the routed wires overflow in its model.
 
-The detailed router takes a net with wires as routed, so its first three
-passes route only the nets without wires. The rows are filled as in the
-finishing stage, and the views are written as there.
+Every net is then routed again from its guide: the changed nets from the
+incremental global route, the others from the closed database's. In the
+first trial on run 015 the unchanged nets kept their wires, and the
+router's first pass stood at half its way after 25 minutes with 74,243
+violations. The flow's route of the whole design from its guides (run 017)
+reached 40% of that pass in 7 minutes and ended it with 85,275. A kept wire
+that reaches a pin away from the access point the router picks anew is
+taken up as a violation, and 5,308 nets of that database had such a wire,
+so keeping the wires cost time and saved none. The cells keep their
+masters and places, the clock tree's included. The rows are filled as in
+the finishing stage, and the views are written as there.
 
 Running
 -------

@@ -11,7 +11,20 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# Nets that kept their wires count as routed, so the router's first passes take up only the nets without wires.
+# Every net is routed again from its guide: the changed nets from the incremental global route, the rest from
+# the closed database's. In the first trial on run 015, with the unchanged nets keeping their wires, the router's
+# first pass stood at half its way after 25 minutes with 74,243 violations, where the flow's route of the whole
+# design from its guides (run 017) reached 40% in 7 minutes and ended the pass with 85,275. Kept wires that reach
+# a pin away from the access point that the router picks anew (5,308 such nets were counted on that database)
+# are taken up as violations, so keeping wires cost time and saved none. The cells, the clock tree's included,
+# keep their masters and places.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+puts "eco route: wires of $destroyed nets removed, guides kept"
 detailed_route -output_drc $eco_out/reports/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $eco_out/reports/6_eco_antennas.rpt
 

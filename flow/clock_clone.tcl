@@ -1,4 +1,5 @@
-# clock gates cloned down to clusters of their registers, a trial of run 017 (P2PR_CLOCK_TREE=cloned)
+# clock gates cloned down to clusters of their registers, the flow's tree from run 018 (P2PR_CLOCK_TREE=builder or
+# scripted selects the trials of run 017)
 # Each gate behind which registers spread over more than one cluster is copied once for each cluster, with the
 # same clock, enable and test enable, and each copy drives its cluster directly. The builder then builds one tree
 # to the gates and the free-running registers, and no tree behind a gate.

@@ -50,11 +50,13 @@ foreach inst [$block getInsts] {
 # With M5's clock RC every H-tree level cost a buffer, about ten stages from the pin to a register, and LVT
 # buffers put the registers' mean latency near 450 ps at SS. SLVT buffers brought it to about 400 ps, and M7's
 # RC to about 360 ps. A top tree built by script (clock_top.tcl, run 017) reached the taps at 235 ps and the
-# latest gated registers at 400 to 420 ps, no earlier than the builder's, so the builder's tree is kept.
+# latest gated registers at 400 to 420 ps, no earlier than the builder's. Clock gates cloned down to clusters of
+# their registers (clock_clone.tcl) left no register clock pin over 72 ps at SS at the tree stage, against 207 for
+# the builder's tree, with about the same latest latency, so the cloned gates are the flow's tree from run 018.
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_tree_style [expr {[info exists ::env(P2PR_CLOCK_TREE)] ? $::env(P2PR_CLOCK_TREE) : "builder"}]
+set clock_tree_style [expr {[info exists ::env(P2PR_CLOCK_TREE)] ? $::env(P2PR_CLOCK_TREE) : "cloned"}]
 if {$clock_tree_style eq "scripted"} {
     # row clock gates at the centroid of their registers
     set gates {}

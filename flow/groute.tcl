@@ -44,9 +44,12 @@ global_route -congestion_report_file $flow_out/reports/6_1_grt_congestion.rpt -v
 estimate_parasitics -global_routing
 
 # slew and load limits with a margin
-# Run 013's extraction found 70 slew misses at SS on long nets that these estimates put under the limit.
+# Run 013's extraction found 70 slew misses at SS on long nets that these estimates put under the limit. With a
+# 15% margin run 017's extraction still found 31 at SS, up to 332 ps on an INVx8 net of 75 loads that the margin
+# held under 272 ps here, and up to 334 ps at FF on the clock gates' SE pins behind scan_en's buffers, so the
+# margin is 25%.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/6_1_grt_final_congestion.rpt
 estimate_parasitics -global_routing

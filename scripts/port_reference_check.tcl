@@ -5,6 +5,9 @@ set odb $::env(CHECK_ODB)
 set port [expr {[info exists ::env(CHECK_PORT)] ? $::env(CHECK_PORT) : "host0_ready"}]
 set budget [expr {[info exists ::env(CHECK_BUDGET)] ? $::env(CHECK_BUDGET) : 650.0}]
 
+# the clock tree's buffers are SLVT, which load.tcl leaves to the flow's corners; without them the clock stops at
+# the root buffer and no register is reached
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 read_db $odb
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$project_dir/constraints/p2pr.sdc"}]
