@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Each finding below changed the plan or was answered
 by it, and names the test or run that covers it. A second round on the plan
 added S1 to S4, and a third, on the clock, DFT and sizing changes after the
-first full pass (runs 013 and 015), added T1 to T6.
+first full pass (runs 013 and 015), added T1 to T6. A review of what had
+landed after run 015 added C1 to C9, each with its state after run 018.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +222,77 @@ first full pass (runs 013 and 015), added T1 to T6.
        trees are built and measured.
      - The scripted tree's balancing step (run 017), and the clock script's
        skew at every corner with the SRAM clock pins included.
+   * - C1
+     - Clock insertion 393.1 ps at SS against 350 ps (run 015); every
+       attempt was a variant of the builder's tree of about ten stages.
+     - high
+     - Still open. Structurally different attempts: a tree built by script
+       from a root buffer at the pin (run 017, taps at 235 ps), and clock
+       gates cloned down to their registers' clusters under one builder
+       tree (routed in run 018: 418.4 ps at SS, skew 116.5 ps). The stage
+       budget is in the Clock tree document.
+     - ``make check-clock`` on runs 015, 017 and 018, and ``make
+       eco-clock`` on run 018's ECO database; row ``clock_insertion`` of
+       the pending list.
+   * - C2
+     - Clock-pin slew at TT 104.5 ps on 208 register pins (run 015), leaf
+       nets of the staging rows' gated clocks.
+     - high
+     - Partly fixed: cloned gates drive clusters of at most 24 registers
+       within 30 µm; 61.7 ps on 6 pins at TT (run 018), against 102.1 ps on
+       240 with the builder's tree (run 017).
+     - ``signoff run --only clocks`` on run 018; pending row
+       ``p2pr:clocks``.
+   * - C3
+     - 57,021 hold buffers from a 20 ps margin on every endpoint.
+     - medium
+     - Fixed: chains ordered by the tree's ancestry and the margin on the
+       input ports alone; 15,220 + 1,288 buffers in run 017 and 10,970 +
+       1,183 in run 018. Run 015's buffers by endpoint kind are in run
+       016's record.
+     - Runs 016, 017 and 018; ``scripts/hold_buffers.tcl``.
+   * - C4
+     - Hold misses at FF up to -20.8 ps on input-port paths that global
+       route had met.
+     - high
+     - Partly fixed: the flow read the constraints before the parasitics;
+       run 017 and run 018 have no port-path miss. Run 018's 714 misses are
+       internal and come from the cloned tree's skew (C1). The router could
+       not route only the changed nets (run 016, and the first ECO trial:
+       74,243 violations at half its first pass); the ECO routes every net
+       from its guide and repaired hold to -0.3 ps in the flow's timing.
+     - ``signoff run --only slack`` on runs 017 and 018; runs/016 and
+       runs/018.
+   * - C5
+     - VSS drop 3.03% against 3% above the north SRAMs.
+     - medium
+     - Grid fixed in the script (run 017: an M6 strap of the far net beside
+       each SRAM edge); the drop is not yet measured on a routed database
+       that passes the workload.
+     - ``signoff run --only ir``; pending row ``p2pr:ir``.
+   * - C6
+     - Slew at SS over 320 ps on 2 pins (run 015), 31 in run 017.
+     - medium
+     - Fixed: the last slew repair at global route has a 25% margin; no miss
+       on run 018 (worst 312 ps at SS).
+     - ``signoff run --only electrical`` on run 018.
+   * - C7
+     - The planned size of about 50,000 instances against 141,000 measured.
+     - low
+     - Fixed: the Specification (Sizing) and the README state the measured
+       size and its cause.
+     - ``signoff run --only size``.
+   * - C8
+     - CI took 28 to 30 minutes against a 20-minute aim.
+     - low
+     - Fixed: independent steps run side by side at pinned thread counts.
+     - CI on a clean clone (18 min 38 s, commit b8024cf).
+   * - C9
+     - No margin known for the kit update.
+     - medium
+     - Measured on run 018: on the updated rules the closed database's
+       setup at SS falls from +60.3 to +27.0 ps and its hold at FF stays at
+       -21.4 ps (the ECO's first extraction). The ECO database, whose tree
+       is the closed one's with every net routed again, reads 426.0 ps of
+       insertion and 119.6 ps of skew at SS against 418.4 and 116.5 ps.
+     - ECO steps of run 018 and ``make eco-clock``.

@@ -189,9 +189,44 @@ outline and the placement against ``build/flow/6_final.odb``.
 Results
 -------
 
-The ECO has not yet run to its end. On run 015's database the steps up to
-the incremental global route ran, and the detailed route was stopped before
-its first pass ended, so there is no ECO database, and neither
-``make eco-checks`` nor ``signoff/p2pr_eco.toml`` has been run. The
-banned-cell check fails on run 017's final database as it should, on its
-INVx1 and AOI221x1 instances.
+Run 018 is the first ECO to run to its end, on run 018's closed database
+(runs/018). It replaced 13,142 INVx1 cells with INVx2 and split 43
+AOI221x1 cells, and 9,517 of the swapped cells moved when they were
+legalised with every other cell locked. Repair added 41 slew buffers and
+1,001 hold buffers. Every net was routed again from its guide in 88.8
+minutes with no marker. On the updated rules the flow's timing reads
++38.4 ps of setup at SS and -0.3 ps of hold at FF, against +27.0 and
+-21.4 ps for the closed database on the same rules.
+
+.. list-table:: Checks on run 018's ECO database
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-banned-selftest``
+     - no banned instance; the three cases failed as they must
+   * - ``make eco-clock``
+     - insertion 426.0 / 352.3 / 317.1 ps and skew 119.6 / 109.1 / 106.5 ps
+       at SS / TT / FF in both modes; fails on insertion at SS and TT and on
+       skew, the closed database's tree (Clock tree document)
+   * - ``make eco-scan-shift``
+     - all 16 chains shift in order against the closed database's list
+   * - ``make eco-cells``
+     - SLVT 0.59%, no SLVT flop
+   * - ``signoff run signoff/p2pr_eco.toml --only frozen``
+     - pins, pin order and outline unchanged; placement fails on the 9,517
+       moved cells, none of them an SRAM
+   * - ``signoff run signoff/p2pr_eco.toml --only gatesim``
+     - passed
+   * - ``signoff run signoff/p2pr_eco.toml --only lvs``
+     - passed
+   * - ``signoff run signoff/p2pr_eco.toml --only slack,electrical``
+     - setup +38.4 ps at SS; hold +2.6 ps at FF, +10.6 ps at TT and +17.9
+       ps at SS in both modes; slew over 320 ps at FF on 13 SE pins of
+       cloned clock gates, worst 329.6 ps
+
+The ``[frozen]`` table holds every start cell's place, while the ECO must
+move the cells that it makes wider. The SRAMs, the pins and the outline are
+unchanged, as the ECO must keep them; the moved cells stand in the ECO's
+pending list until an ``except`` list names them. No full ``signoff run
+signoff/p2pr_eco.toml`` has been made.

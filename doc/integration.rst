@@ -103,35 +103,35 @@ from the mean clock arrival at its own registers, so the parent must clock
 the neighbouring root ports and the fabric interface at that latency at each
 corner, within the block's skew target, from the same source as ``clk``.
 
-.. list-table:: Clock latency of the final database, run 015
+.. list-table:: Clock latency of run 018's closed and ECO databases
    :header-rows: 1
 
    * - Corner
-     - Insertion delay (ps)
-     - Skew (ps)
-     - Mean register arrival (ps)
+     - Insertion delay (ps), closed / ECO
+     - Skew (ps), closed / ECO
+     - Mean register arrival (ps), closed / ECO
    * - SS
-     - 393.1
-     - 76.2
-     - 350.5
+     - 418.4 / 426.0
+     - 116.5 / 119.6
+     - 342.3 / 347.4
    * - TT
-     - 314.8
-     - 68.4
+     - 346.5 / 352.3
+     - 106.8 / 109.1
      - not measured
    * - FF
-     - 277.4
-     - 67.3
-     - 237.7
+     - 312.4 / 317.1
+     - 104.7 / 106.5
+     - 238.9 / 241.9
 
-Insertion delay and skew are those of the Clock tree document (Results). The
-mean arrival is the one that the port budgets count from, as the views of run
-015 read it in the functional mode. It is printed in the SDC view's log
-(``build/views/logs/sdc_func.log``) for every database that is handed off. The
-limits are 350 ps of insertion delay and 80 ps of skew at every corner, so run
-015 misses the insertion delay at SS by 43.1 ps. The closure aims at 320 ps or
-less at SS, because the kit update adds capacitance to the leaf wiring and the
-ECO cannot rebuild the tree. The neighbours are built to the figures of the
-database that is finally handed off, not to those of run 015.
+Insertion delay and skew are those of ``make check-clock`` and ``make
+eco-clock`` (the ECO database on the kit update's extraction rules). The
+mean arrival is the one that the port budgets count from, as the views of
+run 018 read it in the functional mode. It is printed in the SDC view's log
+(``build/views/logs/sdc_func.log``, ``build/eco-views/logs/sdc_func.log``)
+for every database that is handed off. The limits are 350 ps of insertion
+delay and 80 ps of skew at every corner, and both databases miss both, so
+the neighbours' latency is not final: they are built to the figures of the
+database that is finally handed off, not to those of run 018.
 
 ``rst_n`` is synchronous to ``clk`` and must be asserted for at least 16
 cycles, together with the root ports' links and the fabric interface, which

@@ -23,3 +23,9 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017-clock-trials-grid-hold,route,,,,,0,,0 violations in 80 min
 017-clock-trials-grid-hold,final,19.3,0,-9.9,,0,43677,extracted; clock insertion SS 408.1 TT 323.9 FF 281.4 ps; skew 83.6 71.3 66.3 ps; 177135 instances
 017-clock-trials-grid-hold,sign-off --only,19.3,0,-9.9,,0,,drc lvs size pass; hold misses on 68 endpoints at FF, none from ports; 31 slew misses at SS; gatesim fails on the final netlist (scan reorder fault); ir not measured
+018-cloned-clock-gates,cts,-185.5,,13.1,,,,cloned clock gates (3241 copies) under one builder tree; registers 323.0 to 423.6 ps at SS (placement) with no clock pin over 72 ps; 10970 hold buffers
+018-cloned-clock-gates,global route,30.6,0,-9.0,0,,,slew margin 25%; registers 322.4 to 420.5 ps at SS; 58 clock pins over 72 ps; 1183 hold buffers; misses at SRAM write data
+018-cloned-clock-gates,route,,,,,0,,0 violations in 85 min
+018-cloned-clock-gates,final,60.3,0,-21.4,,0,42572,extracted; clock insertion SS 418.4 TT 346.5 FF 312.4 ps; skew 116.5 106.8 104.7 ps; 172420 standard cells; SLVT 0.60%; scan shift passed
+018-cloned-clock-gates,sign-off --only,56.4,0,-21.4,,,,no slew miss; clock-pin slew 61.7 ps at TT on 6 pins; hold misses on 714 endpoints at FF (gated staging rows); gatesim passes
+018-cloned-clock-gates,eco,38.4,0,-0.3,,0,42841,updated rules; 13142 INVx1 swapped and 43 AOI221 split; 1001 hold and 41 slew buffers; every net routed again in 89 min; 0 banned cells; insertion SS 426.0 skew 119.6 ps

@@ -9,32 +9,34 @@ outstanding to any other destination, so producer-consumer order holds
 across peers and host memory. The block is one flat hardened level in ASAP7
 with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 
-![routed p2pr](doc/layout.png)
+![ECO database of run 018](doc/layout_eco.png)
 
-The picture is the final database of run 015: the eight SRAMs of the
-destination queues, ports 0 to 3 along the south edge and 4 to 7 along the
-north edge, the crossbar band between them, the host streams on the east
-edge, and configuration, clock and scan on the west edge.
+The picture is the ECO database of run 018 (`doc/layout.png` shows the
+closed database it started from): the eight SRAMs of the destination queues,
+ports 0 to 3 along the south edge and 4 to 7 along the north edge, the
+crossbar band between them, the host streams on the east edge, and
+configuration, clock and scan on the west edge.
 
 ## Status
 
-The design is **not signed off**. The full-size netlist has been taken through
-every stage to a routed database with no router marker, a GDS and extracted
-timing three times. On run 013's database `signoff run signoff/p2pr.toml` ran
-to its end in both modes and left five checks open. Run 015 took the fixes
-that run called for and was judged by `signoff run --only`; its database is
-the best one so far, and its figures stand in the table below.
+The design is **not signed off**, and release 1.0 is not marked. Run 018
+rebuilt the design from the floorplan with the scan reorder fix and with the
+clock gates cloned down to clusters of their registers, routed it with no
+router marker, and took that closed database through the kit-update ECO to
+a second routed database with no router marker and no banned cell. Both were
+judged by `signoff run --only` on the checks that the changes touch, and by
+the project's scripts; no full `signoff run` was made on either this round
+(the last full run is run 013's).
 
-Run 017 fixed the power grid beside the SRAMs, ordered the scan chains by the
-clock tree and put the hold margin on the input ports alone, which cut the
-hold buffers from 57,021 to 16,508 and the sign-off hold misses from 122 to
-68, none from a port. Its final netlist failed the workload in sign-off's
-gate-level simulation, because the scan reorder had moved a functional buffer
-onto another chain's last flop. The reorder is fixed and now fails the stage
-on any such move, and the database must be rebuilt from the tree stage
-(runs/017). The clock insertion delay stays open after four attempts, the
-last two being a tree built by script and clock gates cloned down to their
-registers' clusters at the tree stage.
+The clock tree is the open item of both databases. With cloned gates the
+insertion delay at SS is 418.4 ps on the closed database and 426.0 ps on the
+ECO database, against 350 ps, and the skew 116.5 and 119.6 ps against 80 ps.
+The cloned gates cut the clock-pin slew at TT from 102.1 ps on 240 pins (run
+017) to 61.7 ps on 6 pins, but the builder's leaf level above the copies
+clocks the gated staging rows up to 75 ps after the free-running registers at
+FF, which also sets the closed database's hold misses (runs/018, Clock tree
+document, Cloned clock gates). The ECO repaired those hold misses on the
+extracted parasitics of the updated kit.
 
 ### RTL freeze
 
@@ -46,58 +48,57 @@ a review finding or a failing test.
 
 ### Targets
 
-Run 015's figures come from the flow at commit 1c62723 and run 017's from commit acdb03c.
+Run 018's figures come from the flow and the ECO at commit 7efd971, with
+the closed database in the first column and the ECO database, timed on the
+kit update's extraction rules, in the second. `--only` marks a figure from
+`signoff run --only`; the others come from the project's scripts or the
+bench.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Closed database, run 018 | ECO database, run 018 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.25 ns | setup WNS +76.3 ps at the slow corner and +296.4 ps at the fast one, extracted in the flow | 015 |
-| setup in sign-off | not negative | +84.2 ps at SS in func | 015 `--only` |
-| hold | not negative | -20.8 ps at FF on 122 of 91,612 endpoints and -10.0 ps at TT on 10, in both modes, 119 of the FF misses from input ports; +4.2 ps at SS (run 017: -9.9 ps at FF on 68, none from a port) | 015 `--only` |
-| slew | Liberty's and the SDC's limits | 2 misses at SS, worst 348 ps against 320 ps; none at TT and FF | 015 `--only` |
-| clock-pin slew | 60 ps at TT | 104.5 ps on 208 of 44,622 register clock pins (run 013: 90.1 ps on 17) | 015 `--only` |
-| clock insertion delay | 350 ps at every corner | 393.1 ps at SS, 314.8 at TT, 277.4 at FF, SRAM clock pins included | 015 |
-| clock skew | 80 ps at every corner | 76.2 ps at SS, 68.4 at TT, 67.3 at FF | 015 |
-| scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | 015 |
-| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (151,840 in run 013); 226,388 instances routed in run 015 with 57,021 hold buffers, and 177,135 in run 017 with 16,508, taps and SRAMs included | 015, 017 |
-| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen, 48.6% at the floorplan, 58% routed | 015 |
-| pin edges and order | as planned | floorplan check passed on the placed database | 015 |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers, 0 antenna violations | 015 |
-| SLVT share | at most 35% of instances | 2.55%, all clock buffers; no SLVT flop | 015 |
-| static IR drop | 3% per rail | 1.77% on VDD (12.4 mV) and 3.03% on VSS (21.2 mV), over the limit at spots just above the north SRAMs; 35 bumps a rail (run 013: 1.73% and 1.37%) | 015 `--only` |
-| DRC | the kit's deck, no class beyond a stock block's | passed, in 171 of 851 windows (run 013: 42 markers of M7.W.2 and 13 of M9.W.5) | 015 `--only` |
-| LVS | every pin and port on its net | passed (wiring traced to the cells' pins; the kit has no device deck) | 015 `--only` |
-| peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 | bench `test=workload` |
-| flush ack to released host beat | at most 5 cycles | 4 | bench `test=release` |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 013 sign-off |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 013 sign-off |
+| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +56.4 ps (`--only`) | +38.4 ps (`--only`, updated rules) |
+| hold | not negative | -21.4 ps at FF on 714 of 94,853 endpoints and -5.3 ps at TT on 5, free-running ingress registers into gated staging rows (`--only`) | +2.6 ps at FF, +10.6 at TT, +17.9 at SS, both modes (`--only`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 312 ps at SS against 320 ps (`--only`) | 13 clock-gate SE pins at FF over 320 ps, worst 329.6 ps, behind `scan_en`'s buffers; none at SS and TT (`--only`) |
+| clock-pin slew | 60 ps at TT | 61.7 ps on 6 of 44,622 register clock pins (`--only`) | not yet judged |
+| clock insertion delay | 350 ps at every corner | 418.4 ps at SS, 346.5 at TT, 312.4 at FF, SRAM clock pins included | 426.0 ps at SS, 352.3 at TT, 317.1 at FF |
+| clock skew | 80 ps at every corner | 116.5 ps at SS, 106.8 at TT, 104.7 at FF | 119.6 ps at SS, 109.1 at TT, 106.5 at FF |
+| scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | all 44,622 flops shift in order through the ECO netlist, against the closed database's chain list |
+| gate-level workload | every bench run on the final netlist | passed, 24 items (`--only`) | passed, 24 items (`--only`) |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 172,420 standard cells routed besides tap, fill and decap, with 12,153 hold buffers | 173,505 standard cells besides tap, fill and decap: 1,001 hold and 41 slew buffers added, 43 gates split |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,572 µm² of cells, 53% | unchanged; 42,841 µm², 53% |
+| pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | pins, pin order and outline unchanged (`--only` frozen); SRAMs unchanged; 9,517 swapped cells moved (pending) |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers | routed on M2 to M7, 0 router markers |
+| SLVT share | at most 35% of instances | 0.60% (1,027 cells, clock buffers); no SLVT flop | 0.59% (1,027 cells, the clock buffers, untouched); no SLVT flop |
+| banned cells of the kit update | none on the ECO database | 13,142 INVx1 and 43 AOI221x1 (the check fails, as it must) | none |
+| static IR drop | 3% per rail | not yet judged on run 018; run 015: 1.77% on VDD, 3.03% on VSS | not measured |
+| DRC | the kit's deck, no class beyond a stock block's | not run on run 018 (run 017: passed) | not yet judged |
+| LVS | every pin and port on its net | not run on run 018 (run 017: passed) | passed (`--only`) |
+| peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
+| flush ack to released host beat | at most 5 cycles | 4 (bench `test=release`) | same RTL |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 013 sign-off, and CI) | same RTL |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 013 sign-off, and CI) | same RTL |
+
+Earlier figures stand in the run table (`runs/table.csv`): run 017 had the
+builder's tree (insertion 408.1 ps, skew 83.6 ps at SS, 240 clock pins over
+60 ps at TT) and run 015 the best setup in sign-off (+84.2 ps).
 
 The open items, each with its figure in `signoff/pending`:
 
-- The clock insertion delay misses 350 ps at SS: 393.1 ps in run 015 and
-  408.1 ps in run 017, whose skew of 83.6 ps also breaks the 80 ps limit.
-  Four attempts missed it: the builder's own settings (runs 010 and 013),
-  a tree built for M7's RC on M5 to M7 (runs 014 and 015), a tree built by
-  script from the pin with an H to one tap per region, and clock gates
-  cloned down to clusters of their registers (run 017, judged at the tree
-  stage). The scripted tree reached its taps at 235 ps; the cloned gates gave
-  the best spread and no clock pin over the slew aim, but the builder's
-  leaves above them leave a 1% tail from 413 ps (the Clock tree document,
-  Stage budget and Scripted tree).
-- Hold misses of up to 9.9 ps at FF on 68 endpoints inside the queues (run
-  017); run 015 missed by up to 20.8 ps, almost all on input ports. The
-  post-route repair stage (`make repair`) takes them on extracted
-  parasitics, and its detailed route takes up every net again.
-- Clock-pin slew at TT: 208 register clock pins over 60 ps in run 015,
-  worst 104.5 ps, on the leaves of the gated staging rows. The builder's
-  tree in run 017 left 207 pins over 72 ps at SS at the tree stage; cloned
-  gates left none.
-- Slew at SS on 31 pins in run 017, worst 332 ps against 320 ps, and on the
-  clock gates' scan-enable pins at TT and FF (2 pins in run 015).
-- Static drop on VSS is 3.03% against 3% in the strip above the north SRAMs
-  (run 015). Run 017 adds an M6 strap of the far net beside every SRAM edge;
-  its drop was not measured, because the workload failed on its netlist.
-- Run 017's final netlist fails gate-level simulation (scan reorder fault,
-  fixed in the flow, database not rebuilt).
+- Clock insertion delay and skew on both databases, after five attempts:
+  the builder's own settings (runs 010 and 013), a tree built for M7's RC
+  on M5 to M7 (runs 014 and 015), a tree built by script from the pin
+  (run 017, at the tree stage), and clock gates cloned down to clusters of
+  their registers (routed in run 018). The builder's leaf level above the
+  cloned gates is the late side; the Clock tree document gives the stage
+  budget and each attempt.
+- Clock-pin slew at TT on the closed database: 6 pins at 61.7 ps.
+- Hold on the closed database: 714 endpoints at FF up to -21.4 ps, set by the
+  same skew. The ECO repairs them on extracted parasitics; the closed
+  database's own post-route repair (`make repair`) was not run.
+- The ECO moves the cells it swaps, which the ECO configuration's frozen
+  placement counts: 9,517 moved cells, no SRAM among them.
+- Static drop on VSS: 3.03% in run 015, not yet measured since the grid was
+  mended beside the SRAMs (run 017).
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
@@ -134,6 +135,7 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make eco`, `make eco-checks` | the ECO on the closed database (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO database |
 | `make check-banned-selftest` | banned instances on the ECO database, and the cases that must fail |
 | `make updated-rc-timing UPDATED_ODB=...` | setup, hold and clock figures of a routed database on the updated extraction rules |
+| `make doc/layout.png doc/layout_eco.png` | the README's pictures of the closed and the ECO database |
 | `make power-sources` | writes the bump feed points of `signoff/p2pr.power.toml` from the power grid |
 
 `signoff` itself measures timing, routing, DRC, LVS, power and drop. The
