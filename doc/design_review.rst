@@ -266,9 +266,10 @@ landed after run 015 added C1 to C9, each with its state after run 018.
    * - C5
      - VSS drop 3.03% against 3% above the north SRAMs.
      - medium
-     - Grid fixed in the script (run 017: an M6 strap of the far net beside
-       each SRAM edge); the drop is not yet measured on a routed database
-       that passes the workload.
+     - Partly fixed: an M6 strap of the far net beside each SRAM edge (run
+       017) brought VSS to 2.78% on run 018, but VDD reads 3.04% at a
+       BUFx24 clock buffer on the top edge of port 6's SRAM (1.77% in run
+       015); the cause of the rise is not yet read from the drop map.
      - ``signoff run --only ir``; pending row ``p2pr:ir``.
    * - C6
      - Slew at SS over 320 ps on 2 pins (run 015), 31 in run 017.
@@ -286,7 +287,8 @@ landed after run 015 added C1 to C9, each with its state after run 018.
      - CI took 28 to 30 minutes against a 20-minute aim.
      - low
      - Fixed: independent steps run side by side at pinned thread counts.
-     - CI on a clean clone (18 min 38 s, commit b8024cf).
+     - CI on a clean clone: 18 min 38 s at commit b8024cf on an idle
+       machine; 21 min 50 s at commit 104a8a0 beside three sign-off runs.
    * - C9
      - No margin known for the kit update.
      - medium

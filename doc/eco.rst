@@ -218,12 +218,13 @@ minutes with no marker. On the updated rules the flow's timing reads
        moved cells, none of them an SRAM
    * - ``signoff run signoff/p2pr_eco.toml --only gatesim``
      - passed
-   * - ``signoff run signoff/p2pr_eco.toml --only lvs``
-     - passed
+   * - ``signoff run signoff/p2pr_eco.toml --only drc,lvs``
+     - both passed; the deck ran on 171 of 851 windows (3,341 s)
    * - ``signoff run signoff/p2pr_eco.toml --only slack,electrical``
      - setup +38.4 ps at SS; hold +2.6 ps at FF, +10.6 ps at TT and +17.9
-       ps at SS in both modes; slew over 320 ps at FF on 13 SE pins of
-       cloned clock gates, worst 329.6 ps
+       ps at SS in both modes, every slack item passed; slew over 320 ps
+       at FF on 13 SE pins of cloned clock gates, worst 329.6 ps, and at SS
+       on 2 pins, worst 330.8 ps
 
 The ``[frozen]`` table holds every start cell's place, while the ECO must
 move the cells that it makes wider. The SRAMs, the pins and the outline are

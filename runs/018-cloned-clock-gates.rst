@@ -123,3 +123,18 @@ ECO
      - 0 markers, 0 antenna violations
    * - fill, GDS, extraction on the updated rules
      - setup +38.4 ps at SS, hold -0.3 ps at FF; 42,841 µm² (53%)
+
+The checks on the ECO database are listed in the Kit update and ECO
+document (Results). ``make views-selftest`` and ``make eco-views`` built the
+nine hand-off views of both databases, and the views check passed on both
+with the 3,327 ports of ``p2pr``; its three cases failed as they must.
+
+``signoff run --only ir`` on the closed database (1,583 s) read 3.04%
+(21.2 mV) on VDD, over the 3% limit, at the tree's BUFx24 clock buffer
+``clkbuf_5_31__f_clock_root`` at (221.0, 177.9) on the top edge of port 6's
+SRAM, and 2.78% (19.5 mV) on VSS at (324.8, 189.5). Run 015 read 1.77% and
+3.03%. The M6 straps beside the SRAM edges brought VSS under the limit; the
+rise on VDD has not yet been traced.
+
+CI (``.ci/run``) passed on a clean clone of commit ``104a8a0`` with an empty
+HOME in 1,310 s, while three sign-off runs shared the machine.

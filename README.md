@@ -58,7 +58,7 @@ bench.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +56.4 ps (`--only`) | +38.4 ps (`--only`, updated rules) |
 | hold | not negative | -21.4 ps at FF on 714 of 94,853 endpoints and -5.3 ps at TT on 5, free-running ingress registers into gated staging rows (`--only`) | +2.6 ps at FF, +10.6 at TT, +17.9 at SS, both modes (`--only`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 312 ps at SS against 320 ps (`--only`) | 13 clock-gate SE pins at FF over 320 ps, worst 329.6 ps, behind `scan_en`'s buffers; none at SS and TT (`--only`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 312 ps at SS against 320 ps (`--only`) | 13 clock-gate SE pins at FF over 320 ps, worst 329.6 ps, behind `scan_en`'s buffers, and 2 pins at SS, worst 330.8 ps (`--only`) |
 | clock-pin slew | 60 ps at TT | 61.7 ps on 6 of 44,622 register clock pins (`--only`) | not yet judged |
 | clock insertion delay | 350 ps at every corner | 418.4 ps at SS, 346.5 at TT, 312.4 at FF, SRAM clock pins included | 426.0 ps at SS, 352.3 at TT, 317.1 at FF |
 | clock skew | 80 ps at every corner | 116.5 ps at SS, 106.8 at TT, 104.7 at FF | 119.6 ps at SS, 109.1 at TT, 106.5 at FF |
@@ -70,8 +70,8 @@ bench.
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers | routed on M2 to M7, 0 router markers |
 | SLVT share | at most 35% of instances | 0.60% (1,027 cells, clock buffers); no SLVT flop | 0.59% (1,027 cells, the clock buffers, untouched); no SLVT flop |
 | banned cells of the kit update | none on the ECO database | 13,142 INVx1 and 43 AOI221x1 (the check fails, as it must) | none |
-| static IR drop | 3% per rail | not yet judged on run 018; run 015: 1.77% on VDD, 3.03% on VSS | not measured |
-| DRC | the kit's deck, no class beyond a stock block's | not run on run 018 (run 017: passed) | not yet judged |
+| static IR drop | 3% per rail | 3.04% on VDD (21.2 mV) at a clock buffer on the top edge of port 6's SRAM, 2.78% on VSS (`--only`); run 015: 1.77% and 3.03% | not measured |
+| DRC | the kit's deck, no class beyond a stock block's | not run on run 018 (run 017: passed) | passed, in 171 of 851 windows (`--only`) |
 | LVS | every pin and port on its net | not run on run 018 (run 017: passed) | passed (`--only`) |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
 | flush ack to released host beat | at most 5 cycles | 4 (bench `test=release`) | same RTL |
@@ -97,8 +97,11 @@ The open items, each with its figure in `signoff/pending`:
   database's own post-route repair (`make repair`) was not run.
 - The ECO moves the cells it swaps, which the ECO configuration's frozen
   placement counts: 9,517 moved cells, no SRAM among them.
-- Static drop on VSS: 3.03% in run 015, not yet measured since the grid was
-  mended beside the SRAMs (run 017).
+- Static drop on VDD: 3.04% at a clock buffer on the top edge of port 6's
+  SRAM (run 018). VSS came to 2.78% with the M6 straps beside the SRAM
+  edges (3.03% in run 015); the ECO database's drop is not measured.
+- Slew on the ECO database: 13 clock-gate SE pins at FF and 2 pins at SS,
+  up to 11 ps over 320 ps, after every net was routed again.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
@@ -144,8 +147,9 @@ four-state reset simulation, clock insertion and skew, utilization, SLVT
 share, pin sides and order, and the depth sweep. No item of the command is open as a fault of the tool.
 
 With the bench, coverage and mutants beside the flow, a cold `make ci` took
-17 minutes 47 seconds on a clean clone with an empty HOME on 7 cores beside a
-detailed route, and 18 minutes 38 seconds on a clean clone of commit b8024cf.
+18 minutes 38 seconds on a clean clone of commit b8024cf with an empty HOME,
+and 21 minutes 50 seconds on a clean clone of commit 104a8a0 while three
+sign-off runs shared the machine.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
