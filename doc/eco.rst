@@ -218,6 +218,9 @@ minutes with no marker. On the updated rules the flow's timing reads
        moved cells, none of them an SRAM
    * - ``signoff run signoff/p2pr_eco.toml --only gatesim``
      - passed
+   * - ``signoff run signoff/p2pr_eco.toml --only ir``
+     - VDD 3.13% (21.9 mV) against 3% at the tree's clock buffer on the top
+       edge of port 6's SRAM, as on the closed database (3.04%); VSS 2.80%
    * - ``signoff run signoff/p2pr_eco.toml --only drc,lvs``
      - both passed; the deck ran on 171 of 851 windows (3,341 s)
    * - ``signoff run signoff/p2pr_eco.toml --only slack,electrical``

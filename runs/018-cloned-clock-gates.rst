@@ -138,3 +138,6 @@ rise on VDD has not yet been traced.
 
 CI (``.ci/run``) passed on a clean clone of commit ``104a8a0`` with an empty
 HOME in 1,310 s, while three sign-off runs shared the machine.
+
+On the ECO database the same check (1,543 s) read 3.13% (21.9 mV) on VDD at
+the same clock buffer and 2.80% on VSS.

@@ -70,7 +70,7 @@ bench.
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers | routed on M2 to M7, 0 router markers |
 | SLVT share | at most 35% of instances | 0.60% (1,027 cells, clock buffers); no SLVT flop | 0.59% (1,027 cells, the clock buffers, untouched); no SLVT flop |
 | banned cells of the kit update | none on the ECO database | 13,142 INVx1 and 43 AOI221x1 (the check fails, as it must) | none |
-| static IR drop | 3% per rail | 3.04% on VDD (21.2 mV) at a clock buffer on the top edge of port 6's SRAM, 2.78% on VSS (`--only`); run 015: 1.77% and 3.03% | not measured |
+| static IR drop | 3% per rail | 3.04% on VDD (21.2 mV) at a clock buffer on the top edge of port 6's SRAM, 2.78% on VSS (`--only`); run 015: 1.77% and 3.03% | 3.13% on VDD (21.9 mV) at the same clock buffer, 2.80% on VSS (`--only`) |
 | DRC | the kit's deck, no class beyond a stock block's | not run on run 018 (run 017: passed) | passed, in 171 of 851 windows (`--only`) |
 | LVS | every pin and port on its net | not run on run 018 (run 017: passed) | passed (`--only`) |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
@@ -99,7 +99,8 @@ The open items, each with its figure in `signoff/pending`:
   placement counts: 9,517 moved cells, no SRAM among them.
 - Static drop on VDD: 3.04% at a clock buffer on the top edge of port 6's
   SRAM (run 018). VSS came to 2.78% with the M6 straps beside the SRAM
-  edges (3.03% in run 015); the ECO database's drop is not measured.
+  edges (3.03% in run 015). The ECO database reads 3.13% on VDD at the
+  same place.
 - Slew on the ECO database: 13 clock-gate SE pins at FF and 2 pins at SS,
   up to 11 ps over 320 ps, after every net was routed again.
 - The non-posted side queue (design review S3) is not built; the
