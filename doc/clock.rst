@@ -263,6 +263,76 @@ builder's leaves placed at the copies' centroids. The builder's tree of run
 cloned gates, because run 018's database and its ECO were built with them and
 ``make finish`` must rebuild that database.
 
+Mended tree
+-----------
+
+Run 020's routed database read 312.3 to 433.6 ps at SS on its extracted
+parasitics before repair. Traced stage by stage on its tree-stage
+estimates, the late side had two causes, neither in the gate copies:
+
+* Around the SRAMs the builder's nodes are pushed off their sub-regions.
+  ``clkbuf_5_31_0_clock_root``, a fifth-level buffer beside port 6's SRAM,
+  drove 16 leaves up to 124 µm away, and that stage took 90 to 105 ps
+  against about 30 ps for a level stage; port 7's staging rows behind it
+  came last, at up to 410 ps, with 2,266 of their 3,447 registers over
+  370 ps.
+* Every path carried a buffer with a single load: the builder puts one on
+  each segment of its first levels (``clkbuf_2_N_0`` ahead of
+  ``clkbuf_2_N_1``, 46 µm of wire back towards the parent), and the
+  register tree's root stood 0.7 µm ahead of its first buffer. Each cost
+  a stage of about 27 ps on every register behind it.
+
+From run 021 ``flow/clock_split.tcl`` mends the builder's tree before the
+SRAMs are tapped and timing is repaired. It removes the single-load
+buffers where driver and load are both tree buffers and makes the trunk's
+long-wire repeater SLVT; it splits each stage slower than 45 ps into the
+last levels, or 55 ps above them, giving a copy of the buffer half of the
+loads, each buffer at its half's centroid, in up to four rounds; and it
+puts a BUFx4 SLVT ahead of each gate copy or leaf buffer whose earliest
+register lies more than 55 ps below the latest, in up to three rounds.
+
+.. list-table:: Tree stage at SS on placement estimates, run 020's placement
+   :header-rows: 1
+
+   * - Tree
+     - Registers (ps)
+     - Spread (ps)
+     - Hold buffers at the tree stage
+   * - run 020, the builder's tree with cloned gates
+     - 307.3 to 411.2, mean 347.2
+     - 103.9
+     - 13,990
+   * - every stage slower than 55 ps split, trunk repeater SLVT
+     - 300.9 to 387.5
+     - 86.6
+     - 12,505
+   * - 45 ps into the last levels and 65 ps above, early branches
+       delayed (62 ps window)
+     - 311.0 to 375.4
+     - 64.4
+     - 13,630
+   * - and single-load buffers removed between ``clkbuf`` buffers
+     - 298.5 to 362.7
+     - 64.2
+     - 13,533
+   * - and between any two tree buffers (the register tree's root too)
+     - 287.9 to 349.8, mean 317.0
+     - 61.9
+     - 10,230
+   * - run 021's flow (55 ps window)
+     - 291.7 to 349.8, mean 319.1
+     - 58.1
+     - 11,240
+
+The trials were run in a scratch folder on run 020's placement at four
+threads; run 021's row comes from ``make`` at eight threads on its own
+placement of the same inputs. A trial that kept each split buffer in place
+and gave its copy the far half, with a BUFx24 repeater on the trunk, read
+296.2 to 357.8 ps and was not taken. The latest registers are now port 5's
+staging rows behind gate copies of 17 registers (ICGx4, about 52 ps against
+44 ps for a copy of eight). The trunk from the pin to the two tree roots
+still takes 112 ps of the 350 ps.
+
 Repair of the routed tree
 -------------------------
 

@@ -115,3 +115,6 @@ clock_tree_synthesis -clk_nets clock_root -root_buf $clock_root_buffer -buf_list
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the builder's tree mended: single-load repeaters, slow stages, early branches
+source $flow_dir/clock_split.tcl

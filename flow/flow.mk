@@ -89,7 +89,7 @@ CLOCK_TIMEOUT := timeout 3600
 cts: place
 	@$(STAGE) $(FLOW_OUT)/5_cts.key $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/logs/5_cts.log \
 	  -- $(FLOW_OUT)/4_place.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/clock_top.tcl \
-	     $(PROJECT_DIR)/flow/clock_clone.tcl $(PROJECT_DIR)/flow/scan_reorder.tcl \
+	     $(PROJECT_DIR)/flow/clock_clone.tcl $(PROJECT_DIR)/flow/clock_split.tcl $(PROJECT_DIR)/flow/scan_reorder.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/cts.tcl
 
 groute: cts
