@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_stage $flow_out/6_repair.odb
+load_stage $flow_out/6_touchup.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -79,5 +79,9 @@ write_spef $flow_out/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_out/6_final.spef
 }
+# The constraints are read again after the parasitics, as sign-off reads them: their port budgets count from the
+# register nearest the mean clock arrival when they are read, and the first reading, without parasitics, took
+# another register. Run 020's report read -7.6 ps of hold at FF on five port paths that read +1.2 ps this way.
+read_sdc $project_dir/constraints/p2pr.sdc
 report_corner_slack 6_final
 report_stage 6_final

@@ -18,7 +18,7 @@ FLOORPLAN_CASES := $(sort $(wildcard $(PROJECT_DIR)/tests/cases/floorplan_*.tcl)
 # the platform sets DONT_USE_CELLS itself, so the full list goes on the command line
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_SL
 
-.PHONY: synth floorplan pdn place grt ci-place check-floorplan check-floorplan-selftest check-floorplan-cases
+.PHONY: synth floorplan pdn place grt ci-place touchup check-floorplan check-floorplan-selftest check-floorplan-cases
 
 synth:
 	@$(STAGE) $(SYNTH_DIR)/synth.key $(SYNTH_ODB) $(SYNTH_DIR)/synth.log \
@@ -115,9 +115,22 @@ repair: route
 	  -- $(FLOW_OUT)/6_repair_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/repair_route.tcl \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/repair_route.tcl
 
-finish: repair
+# The repaired and routed database's residual hold misses, repaired on its own extraction; only the changed nets are
+# routed again.
+touchup: repair
+	@$(STAGE) $(FLOW_OUT)/6_touchup_groute.key $(FLOW_OUT)/6_touchup_groute.odb $(FLOW_OUT)/logs/6_touchup_groute.log \
+	  -- $(FLOW_OUT)/6_repair.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/extract.tcl \
+	     $(PROJECT_DIR)/flow/touchup.tcl \
+	  -- sh -c 'env $(FLOW_ENV) EXTRACT_ODB=$(FLOW_OUT)/6_repair.odb EXTRACT_SPEF=$(FLOW_OUT)/6_repair.spef \
+	       $(OPENROAD) $(PROJECT_DIR)/flow/extract.tcl && \
+	     env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/touchup.tcl'
+	@$(STAGE) $(FLOW_OUT)/6_touchup.key $(FLOW_OUT)/6_touchup.odb $(FLOW_OUT)/logs/6_touchup.log \
+	  -- $(FLOW_OUT)/6_touchup_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/touchup_route.tcl \
+	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/touchup_route.tcl
+
+finish: touchup
 	@$(STAGE) $(FLOW_OUT)/6_final.key $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/logs/6_final.log \
-	  -- $(FLOW_OUT)/6_repair.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/finish.tcl \
+	  -- $(FLOW_OUT)/6_touchup.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/finish.tcl \
 	     $(PROJECT_DIR)/flow/stream_gds.py \
 	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/finish.tcl
 

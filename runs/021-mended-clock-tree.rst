@@ -1,0 +1,152 @@
+021 Mended clock tree
+=====================
+
+Run 020's routed database still missed the clock targets by far: before its
+post-route repair, the registers lay at 312.3 to 433.6 ps at SS on its
+extracted parasitics (runs/020). This run traced the tree's late side stage
+by stage on run 020's tree-stage database and mends the builder's tree
+before the SRAMs are tapped (``flow/clock_split.tcl``, Clock tree document,
+Mended tree). It was built with ``make`` at eight threads from the
+floorplan to global route in a separate checkout of commit ``1d601db`` (the
+same content as the main checkout's, so the stages' keys carry over), beside
+run 020's post-route detailed route. It is not yet routed.
+
+Trace of run 020's tree
+-----------------------
+
+At the tree stage (placement estimates, SS) run 020's registers lay at 307.3
+to 411.2 ps. By unit, only port 7's staging buffer stood out: 2,266 of its
+3,447 registers over 370 ps, with a median of 382 ps, against at most 378
+ps for every other unit. Its latest register's path from the pin:
+
+.. list-table:: Latest register of run 020's tree stage (port 7, staging row 3), output arrival at SS
+   :header-rows: 1
+
+   * - Stage
+     - Place (µm)
+     - Loads
+     - Arrival (ps)
+   * - root buffer at the pin
+     - 1.6, 113.4
+     - 1
+     - 31.3
+   * - long-wire repeater (BUFx10 LVT)
+     - 90.8, 113.7
+     - 2
+     - 74.1
+   * - ``clkbuf_0_clock_root``
+     - 170.4, 115.3
+     - 2
+     - 119.0
+   * - ``clkbuf_1_1_0``
+     - 205.5, 115.0
+     - 2
+     - 144.3
+   * - ``clkbuf_2_3_0`` (single load)
+     - 228.0, 130.4
+     - 1
+     - 170.1
+   * - ``clkbuf_2_3_1``
+     - 189.5, 137.7
+     - 2
+     - 195.2
+   * - ``clkbuf_3_7_0``
+     - 217.9, 147.4
+     - 4
+     - 221.7
+   * - ``clkbuf_5_31_0``, beside port 6's SRAM
+     - 220.6, 174.2
+     - 16
+     - 249.4
+   * - ``clkbuf_leaf_171``
+     - 306.6, 212.2
+     - 10
+     - 354.9
+   * - gate copy (ICGx4)
+     - 305.4, 212.2
+     - 17
+     - 408.1
+
+The leaf stage behind ``clkbuf_5_31_0`` took 105 ps over 124 µm, where a
+level stage takes about 27 ps, and ``clkbuf_2_3_0`` is a buffer with one
+load that sends the clock 46 µm back towards its parent. The builder puts
+such a single-load buffer on each first-level segment of both of its trees,
+and the register tree's root stands 0.7 µm ahead of its first buffer.
+
+Trials at the tree stage
+------------------------
+
+Each trial ran the tree stage alone on run 020's placement, in a scratch
+folder at four threads, with the trial's copy of the flow. The figures are
+the registers' latency at SS on placement estimates.
+
+.. list-table:: Tree-stage trials
+   :header-rows: 1
+
+   * - Trial
+     - Registers (ps)
+     - Hold buffers
+   * - run 020's tree
+     - 307.3 to 411.2
+     - 13,990
+   * - every stage over 55 ps split; trunk repeater SLVT
+     - 300.9 to 387.5
+     - 12,505
+   * - stages over 45 ps into the last levels and over 65 ps above split;
+       early branches delayed by a 62 ps window
+     - 311.0 to 375.4
+     - 13,630
+   * - and single-load buffers between two ``clkbuf`` buffers removed
+     - 298.5 to 362.7
+     - 13,533
+   * - and single-load buffers between any two tree buffers removed
+     - 287.9 to 349.8
+     - 10,230
+   * - the same with 55 ps above the last levels
+     - 287.9 to 349.8
+     - not read
+   * - each split buffer kept in place with its copy on the far half, and a
+       BUFx24 repeater on the trunk
+     - 296.2 to 357.8
+     - not read
+
+The fifth trial, with a 55 ps window, is the flow of run 021. The sixth
+changed two things at once and was not taken; which of them cost the 8 ps
+was not read.
+
+Run 021 to global route
+-----------------------
+
+.. list-table:: Run 021 against run 020 (``make``, eight threads)
+   :header-rows: 1
+
+   * - Stage
+     - Run 021
+     - Run 020
+   * - tree stage, registers at SS
+     - 291.7 to 349.8 ps, mean 319.1 ps
+     - 307.3 to 411.2 ps, mean 347.2 ps
+   * - tree stage, hold buffers
+     - 11,240
+     - 13,990
+   * - tree stage, the mending
+     - 7 single-load buffers removed, 28 copies of slow stages, 305 delay
+       buffers in three rounds
+     - none
+   * - global route, registers at SS
+     - 291.6 to 350.7 ps
+     - 309.7 to 400.1 ps
+   * - global route, setup at SS and hold at FF after repair
+     - +36.4 ps, -9.0 ps
+     - +35.1 ps, -8.6 ps
+   * - global route, register clock pins over 72 ps at SS
+     - 21
+     - 32
+   * - global route, overflow; design area
+     - 0; 42,639 µm² (53%)
+     - 0; 42,790 µm² (53%)
+
+Run 020's registers moved from 309.7 to 400.1 ps at global route to 312.3
+to 433.6 ps on the routed database's extraction, so the routed figures of
+run 021 are not yet known. Its detailed route, post-route repair and full
+sign-off are the next steps.
