@@ -291,7 +291,13 @@ loads, each buffer at its half's centroid, in up to four rounds; and it
 puts a BUFx4 SLVT ahead of each gate copy or leaf buffer whose earliest
 register lies more than 55 ps below the latest, in up to three rounds.
 
-.. list-table:: Tree stage at SS on placement estimates, run 020's placement
+The flow's figures below are late arrivals at SS (``arrival_max_rise``,
+with the 5% derate), as every stage reports them; ``make check-clock``
+takes the midpoint of early and late, about 5% lower. Run 020's tree
+stage read 411.2 ps late for its latest register, and its routed database
+400.3 ps on the midpoint.
+
+.. list-table:: Tree stage at SS on placement estimates (late arrival), run 020's placement
    :header-rows: 1
 
    * - Tree

@@ -6,7 +6,7 @@ concrete cases through it. Each finding below changed the plan or was answered
 by it, and names the test or run that covers it. A second round on the plan
 added S1 to S4, and a third, on the clock, DFT and sizing changes after the
 first full pass (runs 013 and 015), added T1 to T6. A review of what had
-landed after run 015 added C1 to C9, each with its state after run 019.
+landed after run 015 added C1 to C9, each with its state after run 020.
 
 .. list-table::
    :header-rows: 1
@@ -229,23 +229,26 @@ landed after run 015 added C1 to C9, each with its state after run 019.
      - Still open. Structurally different attempts: a tree built by script
        from a root buffer at the pin (run 017, taps at 235 ps), and clock
        gates cloned down to their registers' clusters under one builder
-       tree (routed in run 018: 418.4 ps at SS, skew 116.5 ps; run 019,
-       repaired after the route: 414.1 ps, skew 111.8 ps). The stage budget
-       is in the Clock tree document.
-     - ``make check-clock`` on runs 015, 017, 018 and 019, and ``make
-       eco-clock`` on run 018's ECO database; row ``clock_insertion`` of
-       the pending list.
+       tree (routed in runs 018 to 020; run 020: 400.3 ps at SS, skew
+       109.8 ps). Run 020's trace found the late side in the builder's
+       tree itself: a 90 to 105 ps stage behind a buffer that the SRAMs
+       had pushed off its sub-region, and a single-load buffer on every
+       path. Run 021's flow mends both and delays early branches: 291.6 to
+       350.7 ps late at global route (about 334 ps on the midpoint), not
+       yet routed. The stage budget is in the Clock tree document.
+     - ``make check-clock`` on runs 015, 017, 018, 019 and 020, and ``make
+       eco-clock`` on run 018's ECO database; runs/021; row
+       ``clock_insertion`` of the pending list.
    * - C2
      - Clock-pin slew at TT 104.5 ps on 208 register pins (run 015), leaf
        nets of the staging rows' gated clocks.
      - high
      - Fixed on the closed database: cloned gates drive clusters of at most
-       24 registers within 30 µm (61.7 ps on 6 pins at TT in run 018,
-       against 102.1 ps on 240 with the builder's tree in run 017), and the
-       post-route repair splits a leaf net with a register clock pin over
-       58 ps at SS; run 019 reads 57.3 ps at TT with no pin over 60 ps. The
-       aim of 55 ps is not reached, and the ECO database is not yet judged.
-     - Full ``signoff run`` of run 019 (clocks).
+       24 registers within 30 µm, and the post-route repair splits a leaf
+       net with a register clock pin over 58 ps at SS; run 020 reads 55.6
+       ps at TT with no pin over 60 ps (run 019: 57.3 ps). The aim of 55 ps
+       is missed by 0.6 ps, and the ECO database is not yet judged.
+     - Full ``signoff run`` of runs 019 and 020 (clocks).
    * - C3
      - 57,021 hold buffers from a 20 ps margin on every endpoint.
      - medium
@@ -258,41 +261,37 @@ landed after run 015 added C1 to C9, each with its state after run 019.
      - Hold misses at FF up to -20.8 ps on input-port paths that global
        route had met.
      - high
-     - Partly fixed: the flow read the constraints before the parasitics;
-       run 017 and run 018 have no port-path miss. Run 018's 714 misses are
-       internal and come from the cloned tree's skew (C1). The router could
-       not route only the changed nets (run 016, and the first ECO trial:
-       74,243 violations at half its first pass), so the ECO and, from run
-       019, the post-route repair route every net again from its guide.
-       Run 019's repair left 3 endpoints at -7.3 ps at FF, behind a clock
-       buffer that it moved on stale parasitics (runs/019); run 020's flow
-       moves none. Still open (listed).
-     - ``signoff run --only slack`` on runs 017 and 018, the full run on
-       run 019; runs/016, 018 and 019; pending row ``p2pr:slack``.
+     - Fixed on the closed database: run 020 passes hold at every corner
+       in the full sign-off (+1.2 ps at FF). The flow read the constraints
+       before the parasitics; the repair stage, from run 019, repairs on
+       the routed extraction and routes every net again, since the router
+       could not route only the changed nets after larger changes (run
+       016, and the first ECO trial). Run 020's finishing report still
+       read the constraints first and showed -7.6 ps on five port paths
+       that sign-off passes; it now reads them again after the SPEF, and
+       run 021's flow adds a hold touch-up that routes only the changed
+       nets (tried on run 020 up to its route).
+     - Full ``signoff run`` of run 020 (slack); runs/016, 019 and 020.
    * - C5
      - VSS drop 3.03% against 3% above the north SRAMs.
      - medium
      - Fixed on the closed database: an M6 strap of the far net beside each
-       SRAM's top and bottom edge (run 017) brought VSS to 2.78% on run 018.
-       VDD then read 3.04% where two BUFx24 clock buffers sat stacked at
-       the end of a rail beside port 6's SRAM's side edge, 7.7 µm beyond
-       VDD's last M5 strap: the side edges had the same gap. Run 019 moved
-       those buffers after the route (VDD 1.74%, VSS 2.78%), which cost
-       hold (C4); run 020's grid puts M5 straps beside the side edges
-       instead, not yet routed. The ECO database (run 018's) still reads
-       3.13%.
-     - Full ``signoff run`` of run 019 (ir); runs/019; pending row
-       ``p2pr_eco:ir``.
+       SRAM's top and bottom edge (run 017), and M5 straps beside the side
+       edges (run 020), where two stacked BUFx24 clock buffers had sat
+       7.7 µm beyond VDD's last strap (3.04% on run 018). Run 020 reads
+       1.73% on VDD and 2.80% on VSS with no clock buffer moved. The ECO
+       database (run 018's) still reads 3.13% (listed).
+     - Full ``signoff run`` of runs 019 and 020 (ir); runs/019 and 020;
+       pending row ``p2pr_eco:ir``.
    * - C6
      - Slew at SS over 320 ps on 2 pins (run 015), 31 in run 017.
      - medium
-     - Fixed: the last slew repair at global route has a 25% margin; no miss
-       on run 018 (worst 312 ps at SS), nor on run 019, whose post-route
-       repair keeps that margin (worst 288 ps at FF). Run 018's ECO
-       database, repaired with 10%, has 15 misses (listed); the ECO now
-       keeps 25% too.
-     - ``signoff run --only electrical`` on run 018, the full run on run
-       019.
+     - Fixed: the last slew repair at global route has a 25% margin, kept
+       by the post-route repair; no miss on runs 018, 019 or 020 (worst
+       305.4 ps at FF on run 020). Run 018's ECO database, repaired with
+       10%, has 15 misses (listed); the ECO now keeps 25% too.
+     - ``signoff run --only electrical`` on run 018, the full run on runs
+       019 and 020.
    * - C7
      - The planned size of about 50,000 instances against 141,000 measured.
      - low
@@ -304,7 +303,8 @@ landed after run 015 added C1 to C9, each with its state after run 019.
      - low
      - Fixed: independent steps run side by side at pinned thread counts.
      - CI on a clean clone: 18 min 38 s at commit b8024cf on an idle
-       machine; 21 min 50 s at commit 104a8a0 beside three sign-off runs.
+       machine; 21 min 50 s at commit 104a8a0 beside three sign-off runs;
+       22 min 20 s at commit af0ea78 beside a full sign-off.
    * - C9
      - No margin known for the kit update.
      - medium

@@ -83,3 +83,46 @@ of the registers' latencies taken midway between early and late. On run
 flow nor sign-off uses. It now reads the parasitics first and compares with
 the mean late arrival. On run 019 it had passed because the register taken
 as reference lay 16 ps before the mean.
+
+Full sign-off
+-------------
+
+``signoff run signoff/p2pr.toml --record`` on run 020's database ran to its
+end in 9,195 s (2 h 33 min, peak 21.0 GB): **SIGNOFF PASS**, 28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable.
+
+.. list-table:: Full sign-off of run 020 (flow of commit ``687f038``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, bench, structure, placement, coverage, equiv,
+       mutants, crossings, gatesim, rtl, macros, grid, parasitics, corners,
+       exceptions, constrained, sdc, goals
+     - passed
+   * - drc
+     - passed; the deck ran on 171 of 851 windows
+   * - lvs, routing
+     - passed
+   * - power
+     - 115.2 mW on the workload at TT
+   * - ir
+     - VDD 1.73% (12.1 mV, at port 0's SRAM), VSS 2.80% (19.6 mV, at
+       ``clkbuf_6_61_0_clock_root_regs`` above port 7's SRAM)
+   * - electrical
+     - no miss; worst slew 305.4 ps at FF on a gate copy's SE pin
+   * - clocks
+     - clock-pin slew 55.6 ps at TT, no pin over 60 ps; port skew 35.6,
+       36.9 and 38.6 ps at SS, TT and FF against 62.5 ps
+   * - slack
+     - setup +42.9 ps at SS, +206.0 ps at TT, +285.1 ps at FF; hold +23.5
+       ps at SS, +14.6 ps at TT and +1.2 ps at FF, in both modes
+   * - record
+     - 14 figures written to ``runs/signoff.csv``
+
+``make check-clock`` (run directly on the database, since ``make`` would
+have rebuilt it with the newer flow) read insertion 400.3, 332.2 and 300.1
+ps and skew 109.8, 101.9 and 101.2 ps at SS, TT and FF in both modes, and
+failed on both, as on run 019. Hold buffers: 13,990 at the tree stage,
+1,182 at global route and 1,172 in the post-route repair (16,344).

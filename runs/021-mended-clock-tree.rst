@@ -78,7 +78,9 @@ Trials at the tree stage
 
 Each trial ran the tree stage alone on run 020's placement, in a scratch
 folder at four threads, with the trial's copy of the flow. The figures are
-the registers' latency at SS on placement estimates.
+the registers' late arrival at SS on placement estimates, as the flow
+reports it (``make check-clock`` takes the midpoint of early and late,
+about 5% lower).
 
 .. list-table:: Tree-stage trials
    :header-rows: 1
@@ -146,7 +148,9 @@ Run 021 to global route
      - 0; 42,639 µm² (53%)
      - 0; 42,790 µm² (53%)
 
-Run 020's registers moved from 309.7 to 400.1 ps at global route to 312.3
-to 433.6 ps on the routed database's extraction, so the routed figures of
-run 021 are not yet known. Its detailed route, post-route repair and full
+Run 020's latest register read 400.1 ps late at global route, 433.6 ps late
+on the first route's extraction, and 400.3 ps on the midpoint at sign-off
+(``make check-clock``, skew 109.8 ps), so run 021's routed figures are
+not yet known; on the midpoint its global route's 350.7 ps late is about
+334 ps. Its detailed route, post-route repair and full
 sign-off are the next steps.

@@ -33,4 +33,11 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019-post-route-repair,route,,,,,0,,every net again from its guide; 0 violations in 95.6 min
 019-post-route-repair,final,63.1,0,-7.3,,0,42683,extracted; clock insertion SS 414.1 TT 342.1 FF 307.6 ps; skew 111.8 102.1 99.6 ps; 173886 standard cells; 13470 hold buffers; SLVT 0.59%; scan shift passed
 019-post-route-repair,sign-off,58.7,0,-7.3,,0,,full run 9216 s: 25 passed; hold misses on 3 endpoints at FF behind the moved clock buffer; VDD drop 1.74% and VSS 2.78%; clock-pin slew 57.3 ps at TT; ir and clocks failed only on stale pending rows
-020-side-straps,global route,35.1,0,-8.6,0,,42790,grid with 10 M5 straps beside the SRAMs' side edges; registers 309.7 to 400.1 ps at SS; 32 clock pins over 72 ps; detailed route stopped by the out-of-memory killer beside the full sign-off of run 019
+020-side-straps,global route,35.1,0,-8.6,0,,42790,grid with 10 M5 straps beside the SRAMs' side edges; registers 309.7 to 400.1 ps late at SS; 32 clock pins over 72 ps
+020-side-straps,route,,,,,0,,0 violations in 89 min; a first try was stopped by the out-of-memory killer beside the full sign-off of run 019
+020-side-straps,repair,50.1,0,8.0,,,,on the route's extraction (hold -39.3 ps at FF before); 2 leaf nets split; 182 slew and 1172 hold buffers; no clock buffer moved
+020-side-straps,route again,,,,,0,,every net again from its guide; 0 violations in 85 min
+020-side-straps,final,42.9,0,-7.6,,0,42896,finish read the constraints before the SPEF (five port paths; +1.2 ps read as sign-off reads them); clock insertion SS 400.3 TT 332.2 FF 300.1 ps; skew 109.8 101.9 101.2 ps; 176816 standard cells; SLVT 0.58%; scan shift passed
+020-side-straps,sign-off,42.9,0,1.2,,0,,full run 9195 s: SIGNOFF PASS with 28 checks; VDD 1.73% and VSS 2.80%; clock-pin slew 55.6 ps at TT; worst slew 305.4 ps at FF; 115.2 mW
+021-mended-clock-tree,tree stage,,,,,,,builder's tree mended: 7 single-load buffers removed; 28 copies of slow stages; 305 delay buffers; registers 291.7 to 349.8 ps late at SS; 11240 hold buffers
+021-mended-clock-tree,global route,36.4,0,-9.0,0,,42639,registers 291.6 to 350.7 ps late at SS (about 334 ps on the midpoint); 21 clock pins over 72 ps; not yet routed

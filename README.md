@@ -12,28 +12,32 @@ with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 ![ECO database of run 018](doc/layout_eco.png)
 
 The picture is the ECO database of run 018 (`doc/layout.png` shows run
-019's closed database): the eight SRAMs of the destination queues, ports 0
+020's closed database): the eight SRAMs of the destination queues, ports 0
 to 3 along the south edge and 4 to 7 along the north edge, the crossbar band
 between them, the host streams on the east edge, and configuration, clock
 and scan on the west edge.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not marked. Run 019
-repaired run 018's routed database after the route (`make repair`) and
-routed every net again, and a full `signoff run signoff/p2pr.toml
---record` ran to its end on it: 25 checks passed, hold at FF is open on 3
-endpoints (-7.3 ps), and ir and clocks failed only on pending rows that had
-nothing left under them, now removed. The VDD drop fell from 3.04% to 1.74%
-and no register clock pin is over 60 ps at TT. The three hold misses come
-from run 019's own repair, which moved a clock buffer out of a strip beside
-an SRAM on stale parasitics (runs/019); the flow of run 020 fixes that strip
-in the power grid instead, and was built to global route, not yet routed.
+The design is **not signed off**, and release 1.0 is not marked. Run 020
+put M5 straps beside the SRAMs' side edges, repaired its routed database
+without moving a clock buffer and routed every net again. A full
+`signoff run signoff/p2pr.toml --record` on it gave **SIGNOFF PASS** (28
+checks, runs/020). The design as a whole is not signed off: the
+clock tree's insertion delay and skew, which sign-off does not measure,
+still miss on it: 400.3 ps at SS
+against 350 ps and 109.8 ps of skew against 80 ps (`make check-clock`).
 
-The clock tree's insertion delay and skew stay open on every database:
-414.1 ps at SS against 350 ps and 111.8 ps of skew against 80 ps on run
-019 (Clock tree document). The ECO database is still run 018's, made from
-run 018's closed database; the ECO of a later closed database has not run.
+Run 021's flow, now the flow of this checkout, mends the builder's tree
+where run 020's trace found the late side: a stage of 90 to 105 ps behind a
+buffer that the SRAMs had pushed off its sub-region, and a single-load
+buffer on every path (Clock tree document, Mended tree). At global route
+its registers lie at 291.6 to 350.7 ps late at SS, against 309.7 to 400.1
+ps for run 020, which is about 334 ps on the midpoint that the clock check
+takes. It also adds a hold touch-up stage after the post-route repair. Run
+021 is built to global route only; its route, repair, touch-up, finish and
+sign-off are next. The ECO database is still run 018's; the ECO waits for
+the closed database.
 
 ### RTL freeze
 
@@ -45,61 +49,61 @@ a review finding or a failing test.
 
 ### Targets
 
-The closed database's figures are run 019's, from the flow at commit
-dcd93f2 and its full `signoff run` (`full`), and the ECO database's are run
-018's, from the ECO at commit 7efd971 on run 018's closed database, timed on
-the kit update's extraction rules. `--only` marks a figure from `signoff run
---only`; the others come from the project's scripts or the bench.
+The closed database's figures are run 020's, from the flow at commit
+687f038 and its full `signoff run` (`full`, SIGNOFF PASS), and the ECO
+database's are run 018's, from the ECO at commit 7efd971 on run 018's
+closed database, timed on the kit update's extraction rules. `--only`
+marks a figure from `signoff run --only`; the others come from the
+project's scripts or the bench.
 
-| Target | Limit | Closed database, run 019 | ECO database, run 018 |
+| Target | Limit | Closed database, run 020 | ECO database, run 018 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +58.7 ps (`full`) | +38.4 ps (`--only`, updated rules) |
-| hold | not negative | -7.3 ps at FF on 3 of 94,853 endpoints behind a clock buffer that the repair moved; +12.0 ps at TT, +24.6 at SS (`full`) | +2.6 ps at FF, +10.6 at TT, +17.9 at SS, both modes (`--only`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 288 ps at FF on a clock gate's SE pin (`full`) | 13 clock-gate SE pins at FF over 320 ps, worst 329.6 ps, behind `scan_en`'s buffers, and 2 pins at SS, worst 330.8 ps (`--only`) |
-| clock-pin slew | 60 ps at TT | 57.3 ps at TT, no pin over 60 ps (`full`) | not yet judged |
-| clock insertion delay | 350 ps at every corner | 414.1 ps at SS, 342.1 at TT, 307.6 at FF, SRAM clock pins included | 426.0 ps at SS, 352.3 at TT, 317.1 at FF |
-| clock skew | 80 ps at every corner | 111.8 ps at SS, 102.1 at TT, 99.6 at FF | 119.6 ps at SS, 109.1 at TT, 106.5 at FF |
+| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +42.9 ps (`full`) | +38.4 ps (`--only`, updated rules) |
+| hold | not negative | +1.2 ps at FF, +14.6 at TT, +23.5 at SS, both modes (`full`) | +2.6 ps at FF, +10.6 at TT, +17.9 at SS, both modes (`--only`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 305.4 ps at FF on a clock gate's SE pin (`full`) | 13 clock-gate SE pins at FF over 320 ps, worst 329.6 ps, behind `scan_en`'s buffers, and 2 pins at SS, worst 330.8 ps (`--only`) |
+| clock-pin slew | 60 ps at TT | 55.6 ps at TT, no pin over 60 ps (`full`) | not yet judged |
+| clock insertion delay | 350 ps at every corner | 400.3 ps at SS, 332.2 at TT, 300.1 at FF, SRAM clock pins included | 426.0 ps at SS, 352.3 at TT, 317.1 at FF |
+| clock skew | 80 ps at every corner | 109.8 ps at SS, 101.9 at TT, 101.2 at FF | 119.6 ps at SS, 109.1 at TT, 106.5 at FF |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | all 44,622 flops shift in order through the ECO netlist, against the closed database's chain list |
-| gate-level workload | every bench run on the final netlist | passed, 24 items (`full`) | passed, 24 items (`--only`) |
-| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 173,886 standard cells routed besides tap, fill and decap, with 13,470 hold buffers | 173,505 standard cells besides tap, fill and decap: 1,001 hold and 41 slew buffers added, 43 gates split |
-| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,683 µm² of cells, 53% | unchanged; 42,841 µm², 53% |
+| gate-level workload | every bench run on the final netlist | passed (`full`) | passed, 24 items (`--only`) |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 176,816 standard cells routed besides tap, fill and decap, with 16,344 hold buffers | 173,505 standard cells besides tap, fill and decap: 1,001 hold and 41 slew buffers added, 43 gates split |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,896 µm² of cells, 53% | unchanged; 42,841 µm², 53% |
 | pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | pins, pin order and outline unchanged (`--only` frozen); SRAMs unchanged; 9,517 swapped cells moved (pending) |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; 0 opens, shorts or rule violations (`full`) | routed on M2 to M7, 0 router markers |
-| SLVT share | at most 35% of instances | 0.59% (1,029 cells, clock buffers); no SLVT flop | 0.59% (1,027 cells, the clock buffers, untouched); no SLVT flop |
-| banned cells of the kit update | none on the ECO database | not counted on run 019; run 018: 13,142 INVx1 and 43 AOI221x1 (the check fails, as it must) | none |
-| static IR drop | 3% per rail | 1.74% on VDD (12.2 mV), 2.78% on VSS (19.5 mV) (`full`); run 018: 3.04% on VDD | 3.13% on VDD (21.9 mV) at the clock buffer beside port 6's SRAM where run 018's closed database read 3.04%, 2.80% on VSS (`--only`) |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) | routed on M2 to M7, 0 router markers |
+| SLVT share | at most 35% of instances | 0.58% (1,017 cells, clock buffers); no SLVT flop | 0.59% (1,027 cells, the clock buffers, untouched); no SLVT flop |
+| banned cells of the kit update | none on the ECO database | not counted on run 020; run 018: 13,142 INVx1 and 43 AOI221x1 (the check fails, as it must) | none |
+| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 2.80% on VSS (19.6 mV) (`full`); run 018: 3.04% on VDD | 3.13% on VDD (21.9 mV) at the clock buffer beside port 6's SRAM where run 018's closed database read 3.04%, 2.80% on VSS (`--only`) |
 | DRC | the kit's deck, no class beyond a stock block's | passed, in 171 of 851 windows (`full`) | passed, in 171 of 851 windows (`--only`) |
 | LVS | every pin and port on its net | passed (`full`) | passed (`--only`) |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
 | flush ack to released host beat | at most 5 cycles | 4 (bench `test=release`) | same RTL |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 019 `full`, and CI) | same RTL |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 019 `full`, and CI) | same RTL |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 020 `full`, and CI) | same RTL |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 020 `full`, and CI) | same RTL |
 
-Earlier figures stand in the run table (`runs/table.csv`): run 018 had the
-same tree before its repair (hold -21.4 ps at FF on 714 endpoints, 61.7 ps
-of clock-pin slew at TT, 3.04% VDD drop), run 017 the builder's tree
-(insertion 408.1 ps, skew 83.6 ps at SS) and run 015 the best setup in
-sign-off (+84.2 ps).
+Earlier figures stand in the run table (`runs/table.csv`): run 019 had
+the same tree, repaired after the route with a clock buffer moved (hold
+-7.3 ps at FF on 3 endpoints), run 017 the builder's tree (insertion 408.1
+ps, skew 83.6 ps at SS) and run 015 the best setup in sign-off (+84.2 ps).
 
 The open items, each with its figure in `signoff/pending`:
 
-- Clock insertion delay and skew on both databases, after five attempts:
-  the builder's own settings (runs 010 and 013), a tree built for M7's RC
-  on M5 to M7 (runs 014 and 015), a tree built by script from the pin
-  (run 017, at the tree stage), and clock gates cloned down to clusters of
-  their registers (routed in runs 018 and 019). The builder's leaf level
-  above the cloned gates is the late side; the Clock tree document gives the
-  stage budget and each attempt.
-- Hold on the closed database: 3 endpoints at FF, up to -7.3 ps, behind the
-  clock buffer that run 019's repair moved (runs/019). Run 020's flow moves
-  none and has the grid's fix instead; it is built to global route.
+- Clock insertion delay and skew on both databases, after five routed
+  attempts: the builder's own settings (runs 010 and 013), a tree built for
+  M7's RC on M5 to M7 (runs 014 and 015), a tree built by script from the
+  pin (run 017, at the tree stage), and clock gates cloned down to clusters
+  of their registers (routed in runs 018 to 020). Run 021's mended tree is
+  the sixth; it reads about 334 ps on the midpoint at global route and is
+  not yet routed (Clock tree document, Mended tree).
 - The ECO database is run 018's. Its moved cells fail the ECO
   configuration's frozen placement until the ECO writes its except list,
   which it now does (the ECO configuration includes that list, so it
-  cannot be read until the ECO has run again); its 15 slew misses (13 clock-gate SE pins at FF, 2 pins
-  at SS, up to 11 ps over 320 ps) came before the ECO took the flow's 25%
-  slew margin; and its VDD drop of 3.13% is the closed database's spot of
-  run 018. None of these fixes has run through an ECO yet.
+  cannot be read until the ECO has run again); its 15 slew misses (13
+  clock-gate SE pins at FF, 2 pins at SS, up to 11 ps over 320 ps) came
+  before the ECO took the flow's 25% slew margin; and its VDD drop of 3.13%
+  is run 018's spot, which run 020's grid removed (1.73%). The ECO of a
+  later closed database has not run; it waits for run 021.
+- The hand-off views of run 020's database were not built; `make views`
+  builds them from the closed database.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
@@ -126,14 +130,15 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make bench` | `signoff run` of the bench alone |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make synth floorplan pdn place cts groute route repair finish` | the flow stages, each writing a database under `build/flow`, rebuilt when the content of its inputs changes |
+| `make synth floorplan pdn place cts groute route repair touchup finish` | the flow stages, each writing a database under `build/flow`, rebuilt when the content of its inputs changes |
 | `make check-floorplan-selftest` | frozen outline, utilization, pin side and order, macro and scan checks on the placed database, and their failing cases |
 | `make check-clock-selftest` | insertion delay and skew at SS, TT and FF in both modes on the final database, and the cases that must fail |
 | `make check-port-reference-selftest` | port budgets against the mean clock arrival on the clock-tree database, and the bare-clock case that must fail |
 | `make check-cells-selftest` | threshold-voltage shares and SLVT flops on the final database, and the cases that must fail |
 | `make scan-shift-selftest` | a shift through all 16 chains of the final netlist against the chain list, and the cases that must fail |
 | `make depth-sweep-selftest` | the workload and rate streams at `STAGE_DEPTH` 1 to 4 (design review R2), and the cases that must fail |
-| `make repair` | the stage between `route` and `finish`: slow leaf nets of the tree split, then slew, load and hold repaired on the routed database's extracted parasitics and every net routed again from its guide (runs/019) |
+| `make repair` | the stage after `route`: slow leaf nets of the tree split, then slew, load and hold repaired on the routed database's extracted parasitics and every net routed again from its guide (runs/019) |
+| `make touchup` | the stage between `repair` and `finish`: hold repaired once more on the repaired database's own extraction, and only the changed nets routed again (from run 021) |
 | `make views`, `make eco-views`, `make views-selftest` | the hand-off views of the closed and the ECO database (GDS, netlists, LEF, slow and fast Liberty, SPEF, SDC of each mode) and their check, with failing cases |
 | `make kit` | the kit update in `build/kit`: layer RC and extraction rules with 15% more capacitance on M2 to M5, and the banned-cell list from the Liberty |
 | `make eco`, `make eco-checks` | the ECO on the closed database (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO database |
@@ -151,9 +156,9 @@ With the bench, coverage and mutants beside the flow, a cold `make ci` took
 18 minutes 38 seconds on a clean clone of commit b8024cf with an empty HOME,
 21 minutes 50 seconds on a clean clone of commit 104a8a0 while three
 sign-off runs shared the machine, and 19 minutes 34 seconds on a clean
-clone of commit 687f038 with an empty HOME. The commits after 687f038
-change only documents, run records and the pending list; CI's two sign-off
-steps were run again at commit 9ebba82 and pass.
+clone of commit 687f038 with an empty HOME, and 22 minutes 20 seconds on a
+clean clone of commit af0ea78 (run 021's flow) with an empty HOME while the
+full sign-off of run 020 and a clock check shared the machine.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
