@@ -126,3 +126,13 @@ have rebuilt it with the newer flow) read insertion 400.3, 332.2 and 300.1
 ps and skew 109.8, 101.9 and 101.2 ps at SS, TT and FF in both modes, and
 failed on both, as on run 019. Hold buffers: 13,990 at the tree stage,
 1,182 at global route and 1,172 in the post-route repair (16,344).
+
+Hand-off views
+--------------
+
+``make views-selftest`` on run 020's final database (``VIEWS_OUT`` in its
+own folder, four threads, one view at a time) built all nine views (GDS,
+netlist with and without supply pins, LEF, SPEF, slow and fast Liberty, the
+SDC of each mode) in 1,212 s, peak 5.4 GB, and the views check found all
+3,327 ports of ``p2pr`` in each; its three cases (an empty GDS, a LEF pin
+and a Liberty pin left out) failed as they must.

@@ -102,8 +102,6 @@ The open items, each with its figure in `signoff/pending`:
   before the ECO took the flow's 25% slew margin; and its VDD drop of 3.13%
   is run 018's spot, which run 020's grid removed (1.73%). The ECO of a
   later closed database has not run; it waits for run 021.
-- The hand-off views of run 020's database were not built; `make views`
-  builds them from the closed database.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
