@@ -308,9 +308,12 @@ landed after run 015 added C1 to C9, each with its state after run 020.
    * - C9
      - No margin known for the kit update.
      - medium
-     - Measured on run 018: on the updated rules the closed database's
-       setup at SS falls from +60.3 to +27.0 ps and its hold at FF stays at
-       -21.4 ps (the ECO's first extraction). The ECO database, whose tree
-       is the closed one's with every net routed again, reads 426.0 ps of
-       insertion and 119.6 ps of skew at SS against 418.4 and 116.5 ps.
-     - ECO steps of run 018 and ``make eco-clock``.
+     - Measured on runs 018 and 020. On the updated rules run 018's setup
+       at SS fell from +60.3 to +27.0 ps and run 020's from +42.9 to -20.4
+       ps (13 endpoints, the worst on ``reset_n``'s buffer tree); run
+       020's hold at FF stays at +0.8 ps, its insertion at SS rises from
+       400.3 to 408.2 ps and its clock-pin slew at TT from 55.6 to 61.1 ps
+       (8 pins). The ECO repairs setup and slew on those rules; run 018's
+       ECO database read 426.0 ps of insertion and 119.6 ps of skew.
+     - ECO steps of run 018, ``make eco-clock``, and ``make
+       updated-rc-timing`` on run 020.

@@ -136,3 +136,18 @@ netlist with and without supply pins, LEF, SPEF, slow and fast Liberty, the
 SDC of each mode) in 1,212 s, peak 5.4 GB, and the views check found all
 3,327 ports of ``p2pr`` in each; its three cases (an empty GDS, a LEF pin
 and a Liberty pin left out) failed as they must.
+
+Updated rules (C9)
+------------------
+
+``make updated-rc-timing`` on run 020's final database, extracted with the
+kit update's rules (15% more capacitance on M2 to M5), 694 s at four
+threads: setup -20.4 ps at SS on 13 endpoints, hold +0.8 ps at FF in both
+modes, insertion 408.2 / 338.6 / 305.6 ps and skew 114.0 / 105.3 / 104.2
+ps at SS / TT / FF, and register clock-pin slew up to 61.1 ps at TT on 8
+pins. The closed database's +42.9 ps of setup thus falls by 63 ps, against
+33 ps on run 018 and 9 ps on run 019; the worst path (sign-off's too) is
+``reset_n``'s buffer tree of about 1 ns into port 7's queue, whose wires
+carry most of the added capacitance. The paths behind the other 12 misses
+were not read. The ECO repairs setup and slew on these rules; run 020's
+ECO has not run.
