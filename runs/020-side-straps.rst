@@ -146,8 +146,8 @@ threads: setup -20.4 ps at SS on 13 endpoints, hold +0.8 ps at FF in both
 modes, insertion 408.2 / 338.6 / 305.6 ps and skew 114.0 / 105.3 / 104.2
 ps at SS / TT / FF, and register clock-pin slew up to 61.1 ps at TT on 8
 pins. The closed database's +42.9 ps of setup thus falls by 63 ps, against
-33 ps on run 018 and 9 ps on run 019; the worst path (sign-off's too) is
-``reset_n``'s buffer tree of about 1 ns into port 7's queue, whose wires
-carry most of the added capacitance. The paths behind the other 12 misses
-were not read. The ECO repairs setup and slew on these rules; run 020's
+33 ps on run 018 and 9 ps on run 019. The script reports no paths, and the
+13 missing paths were not read; on the kit's own rules sign-off's worst
+setup path is ``reset_n``'s buffer tree of about 1 ns of M2 to M5 wire into
+port 7's queue, which the added capacitance would slow most. The ECO repairs setup and slew on these rules; run 020's
 ECO has not run.
