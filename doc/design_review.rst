@@ -310,7 +310,10 @@ landed after run 015 added C1 to C9, each with its state after run 020.
      - medium
      - Measured on runs 018 and 020. On the updated rules run 018's setup
        at SS fell from +60.3 to +27.0 ps and run 020's from +42.9 to -20.4
-       ps (13 endpoints, paths not read); run
+       ps on 13 endpoints, all in port 7's destination queue. The worst path
+       runs from the ``reset_n`` register through eight buffers of its
+       fan-out tree (938 ps of data path), and its launch clock arrives
+       48.5 ps after the capture clock; run
        020's hold at FF stays at +0.8 ps, its insertion at SS rises from
        400.3 to 408.2 ps and its clock-pin slew at TT from 55.6 to 61.1 ps
        (8 pins). The ECO repairs setup and slew on those rules; run 018's

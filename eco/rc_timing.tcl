@@ -38,6 +38,10 @@ if {[info exists ::env(TIMING_CORNER)]} {
     if {$corner eq "SS"} {
         lappend figures [format "setup WNS %.1f ps, %d endpoints missed" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
             [sta::endpoint_violation_count max]]
+        # the missed endpoints and the worst path, for the reader
+        set report [file join $::env(TIMING_WORK) ${corner}_${mode}_setup.rpt]
+        report_checks -path_delay max -group_path_count 20 -format end -unique_paths_to_endpoint > $report
+        report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 1 >> $report
     }
     if {$corner eq "FF"} {
         lappend figures [format "hold WNS %.1f ps, %d endpoints missed" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
