@@ -1,10 +1,10 @@
 # kit update and ECO on the closed database
-.PHONY: kit eco check-banned check-banned-selftest eco-clock eco-scan-shift eco-cells eco-checks updated-rc-timing
+.PHONY: kit eco eco-touchup-groute check-banned check-banned-selftest eco-clock eco-scan-shift eco-cells eco-checks updated-rc-timing
 
 KIT_DIR ?= $(BUILD_DIR)/kit
 ECO_OUT ?= $(BUILD_DIR)/eco
 ECO_INPUT ?= $(FLOW_OUT)/6_final.odb
-ECO_ODB ?= $(ECO_OUT)/6_eco.odb
+ECO_ODB ?= $(ECO_OUT)/6_eco_final.odb
 ECO_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 ECO_OPENROAD = openroad -threads $(THREADS) -no_init -exit
 ECO_ENV = $(FLOW_ENV) P2PR_THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) ECO_INPUT=$(ECO_INPUT) ECO_OUT=$(ECO_OUT)
@@ -31,6 +31,25 @@ eco: kit
 	  -- $(ECO_OUT)/6_eco_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/eco/route.tcl \
 	     $(PROJECT_DIR)/flow/stream_gds.py \
 	  -- env $(ECO_ENV) $(ECO_OPENROAD) $(PROJECT_DIR)/eco/route.tcl
+	$(eco_touchup_groute)
+	@$(STAGE) $(ECO_OUT)/6_eco_final.key $(ECO_OUT)/6_eco_final.odb $(ECO_OUT)/logs/6_eco_final.log \
+	  -- $(ECO_OUT)/6_eco_touchup_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl \
+	     $(PROJECT_DIR)/eco/touchup_route.tcl $(PROJECT_DIR)/flow/stream_gds.py \
+	  -- env $(ECO_ENV) $(ECO_OPENROAD) $(PROJECT_DIR)/eco/touchup_route.tcl
+
+# the touch-up of the routed ECO database (from run 022): load-pin slew and hold on its own extraction, then only
+# the changed nets routed again, fill, views and extraction as 6_eco_final
+define eco_touchup_groute
+@$(STAGE) $(ECO_OUT)/6_eco_touchup_groute.key $(ECO_OUT)/6_eco_touchup_groute.odb \
+  $(ECO_OUT)/logs/6_eco_touchup_groute.log \
+  -- $(ECO_OUT)/6_eco.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/eco/touchup.tcl \
+  -- env $(ECO_ENV) $(ECO_OPENROAD) $(PROJECT_DIR)/eco/touchup.tcl
+endef
+
+# its first step alone, on an ECO database that is already routed
+eco-touchup-groute:
+	@[ -f $(ECO_OUT)/6_eco.key ] || { echo "eco-touchup-groute: no routed ECO database in $(ECO_OUT)"; exit 1; }
+	$(eco_touchup_groute)
 
 # banned instances on the ECO database, and each case must make the check fail with its own message
 BANNED_ODB ?= $(ECO_ODB)
@@ -63,7 +82,7 @@ eco-clock:
 
 # every chain shifted through the ECO netlist, against the closed database's chain list
 eco-scan-shift:
-	env FLOW_HOME=$(FLOW_HOME) SCAN_THREADS=$(THREADS) SCAN_NETLIST=$(ECO_OUT)/6_eco.v SCAN_CHAINS=$(ECO_CHAINS) \
+	env FLOW_HOME=$(FLOW_HOME) SCAN_THREADS=$(THREADS) SCAN_NETLIST=$(ECO_OUT)/6_eco_final.v SCAN_CHAINS=$(ECO_CHAINS) \
 	  SCAN_WORK=$(ECO_OUT)/scan-shift $(PROJECT_DIR)/scripts/scan_shift_check.sh
 
 eco-cells:
