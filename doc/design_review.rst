@@ -6,7 +6,7 @@ concrete cases through it. Each finding below changed the plan or was answered
 by it, and names the test or run that covers it. A second round on the plan
 added S1 to S4, and a third, on the clock, DFT and sizing changes after the
 first full pass (runs 013 and 015), added T1 to T6. A review of what had
-landed after run 015 added C1 to C9, each with its state after run 020.
+landed after run 015 added C1 to C9, each with its state after run 022.
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +230,15 @@ landed after run 015 added C1 to C9, each with its state after run 020.
        from a root buffer at the pin (run 017, taps at 235 ps), and clock
        gates cloned down to their registers' clusters under one builder
        tree (routed in runs 018 to 020; run 020: 400.3 ps at SS, skew
-       109.8 ps). Run 020's trace found the late side in the builder's
+       109.8 ps; its ECO database, run 022: 404.3 ps, skew 111.8 ps). Run
+       020's trace found the late side in the builder's
        tree itself: a 90 to 105 ps stage behind a buffer that the SRAMs
        had pushed off its sub-region, and a single-load buffer on every
        path. Run 021's flow mends both and delays early branches: 291.6 to
        350.7 ps late at global route (about 334 ps on the midpoint), not
        yet routed. The stage budget is in the Clock tree document.
      - ``make check-clock`` on runs 015, 017, 018, 019 and 020, and ``make
-       eco-clock`` on run 018's ECO database; runs/021; row
+       eco-clock`` on the ECO databases of runs 018 and 022; runs/021; row
        ``clock_insertion`` of the pending list.
    * - C2
      - Clock-pin slew at TT 104.5 ps on 208 register pins (run 015), leaf
@@ -247,7 +248,10 @@ landed after run 015 added C1 to C9, each with its state after run 020.
        24 registers within 30 µm, and the post-route repair splits a leaf
        net with a register clock pin over 58 ps at SS; run 020 reads 55.6
        ps at TT with no pin over 60 ps (run 019: 57.3 ps). The aim of 55 ps
-       is missed by 0.6 ps, and the ECO database is not yet judged.
+       is missed by 0.6 ps. The ECO database (run 022) reads
+       60.5 ps at TT on 6 pins in its full sign-off (listed): the kit
+       update's wire capacitance on the leaf nets, which the ECO does not
+       yet split.
      - Full ``signoff run`` of runs 019 and 020 (clocks).
    * - C3
      - 57,021 hold buffers from a 20 ps margin on every endpoint.
@@ -270,8 +274,12 @@ landed after run 015 added C1 to C9, each with its state after run 020.
        read the constraints first and showed -7.6 ps on five port paths
        that sign-off passes; it now reads them again after the SPEF, and
        run 021's flow adds a hold touch-up that routes only the changed
-       nets (tried on run 020 up to its route).
-     - Full ``signoff run`` of run 020 (slack); runs/016, 019 and 020.
+       nets (tried on run 020 up to its route). Run 022's ECO database
+       misses hold at FF by 0.4 ps on one ingress path (listed); the ECO's
+       touch-up stage repairs it on the routed extraction and is built up
+       to its route.
+     - Full ``signoff run`` of runs 020 and 022 (slack); runs/016, 019,
+       020 and 022.
    * - C5
      - VSS drop 3.03% against 3% above the north SRAMs.
      - medium
@@ -279,19 +287,24 @@ landed after run 015 added C1 to C9, each with its state after run 020.
        SRAM's top and bottom edge (run 017), and M5 straps beside the side
        edges (run 020), where two stacked BUFx24 clock buffers had sat
        7.7 µm beyond VDD's last strap (3.04% on run 018). Run 020 reads
-       1.73% on VDD and 2.80% on VSS with no clock buffer moved. The ECO
-       database (run 018's) still reads 3.13% (listed).
-     - Full ``signoff run`` of runs 019 and 020 (ir); runs/019 and 020;
-       pending row ``p2pr_eco:ir``.
+       1.73% on VDD and 2.80% on VSS with no clock buffer moved, and its
+       ECO database (run 022) reads 1.73% and 2.93%.
+     - Full ``signoff run`` of runs 019, 020 and 022 (ir); runs/019, 020
+       and 022.
    * - C6
      - Slew at SS over 320 ps on 2 pins (run 015), 31 in run 017.
      - medium
      - Fixed: the last slew repair at global route has a 25% margin, kept
        by the post-route repair; no miss on runs 018, 019 or 020 (worst
-       305.4 ps at FF on run 020). Run 018's ECO database, repaired with
-       10%, has 15 misses (listed); the ECO now keeps 25% too.
+       305.4 ps at FF on run 020). The ECO databases miss on SE pins of
+       cloned clock gates at FF: 15 pins on run 018's (repaired with 10%)
+       and 14 on run 022's (25%), up to 328.2 ps, all far loads of one
+       ``scan_en`` net whose driver puts out 16.8 ps, so the slew is the
+       wire's and ``repair_design`` does not see it (listed). The ECO's
+       touch-up stage splits such loads off behind a buffer, and is built
+       up to its route.
      - ``signoff run --only electrical`` on run 018, the full run on runs
-       019 and 020.
+       019, 020 and 022.
    * - C7
      - The planned size of about 50,000 instances against 141,000 measured.
      - low
@@ -316,7 +329,9 @@ landed after run 015 added C1 to C9, each with its state after run 020.
        48.5 ps after the capture clock; run
        020's hold at FF stays at +0.8 ps, its insertion at SS rises from
        400.3 to 408.2 ps and its clock-pin slew at TT from 55.6 to 61.1 ps
-       (8 pins). The ECO repairs setup and slew on those rules; run 018's
-       ECO database read 426.0 ps of insertion and 119.6 ps of skew.
-     - ECO steps of run 018, ``make eco-clock``, and ``make
-       updated-rc-timing`` on run 020.
+       (8 pins). The ECO of run 020 (run 022) brought setup on those rules
+       to +7.2 ps at SS in the full sign-off, with 331 slew and 338 hold
+       buffers; its database reads 404.3 ps of insertion and 111.8 ps of
+       skew at SS.
+     - ECO steps of runs 018 and 022, ``make eco-clock``, ``make
+       updated-rc-timing`` on run 020, and the full sign-off of run 022.

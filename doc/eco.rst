@@ -71,7 +71,7 @@ ECO
 ``make eco`` starts from the finishing stage's database
 (``ECO_INPUT``, by default ``$(FLOW_OUT)/6_final.odb``) and never rebuilds it,
 so ``make finish`` must have run. It writes to ``ECO_OUT`` (by default
-``build/eco``) in three steps, each kept while its inputs are unchanged.
+``build/eco``) in five steps, each kept while its inputs are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +89,13 @@ so ``make finish`` must have run. It writes to ``ECO_OUT`` (by default
      - ``eco/route.tcl``
      - ``6_eco.odb``, ``6_eco.def``, ``6_eco.gds``, ``6_eco.v`` (without
        fill and taps), ``6_eco.spef`` (updated rules)
+   * - touch-up: load-pin slew and hold on the routed database's own
+       extraction, incremental global route
+     - ``eco/touchup.tcl``
+     - ``6_eco_touchup_groute.odb``
+   * - detailed route of the changed nets, fill, views
+     - ``eco/touchup_route.tcl``
+     - ``6_eco_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef``
 
 The ECO session reads the slow and fast corners as the flow sets them up,
 the updated layer RC and the extracted parasitics of the closed database at
@@ -149,6 +156,26 @@ so keeping the wires cost time and saved none. The cells keep their
 masters and places, the clock tree's included. The rows are filled as in
 the finishing stage, and the views are written as there.
 
+Touch-up
+--------
+
+Run 022's routed ECO database missed two sign-off items by a little
+(runs/022): 14 SE pins of port 1's cloned clock gates at FF, up to 328.2
+ps against 320 ps, and hold at FF by 0.4 ps on one path into port 0's
+staging buffer. The slew misses lie at the far end of one ``scan_en`` net
+whose BUFx24 driver puts out 16.8 ps, so the slew is the wire's, and
+``repair_design``, which judges the slew at drivers, leaves it. The
+touch-up (``eco/touchup.tcl``, from run 022) reads the routed database's
+own extraction on the updated rules, and the constraints after it. It
+lists every input pin whose slew at either corner is over 85% of the 320 ps
+limit (``reports/6_eco_touchup_slew.rpt``), leaves the clock tree's pins
+to the tree, and puts each net's listed loads behind one BUFx6f placed at
+their centre. It then repairs hold with a 4 ps margin, legalises the new
+cells with every other cell locked, and takes up only the wires of the nets
+whose pins changed. ``eco/touchup_route.tcl`` routes those nets, fills the
+rows again and writes the final views as ``6_eco_final``, which the ECO's
+sign-off reads.
+
 Frozen cells
 ------------
 
@@ -208,7 +235,7 @@ it at other rules, for example the platform's, for a comparison.
      - SLVT share and SLVT flops (``scripts/check_cells.tcl``)
 
 ``signoff/p2pr_eco.toml`` includes the same locked limits and power sources
-as ``signoff/p2pr.toml``, reads ``6_eco.odb`` and ``6_eco.gds`` (the folder
+as ``signoff/p2pr.toml``, reads ``6_eco_final.odb`` and ``6_eco_final.gds`` (the folder
 is the entry ``eco`` of ``[vars]``), times every corner on
 ``build/kit/rcx_patterns.rules``, and freezes the pins, their order, the
 outline and the placement against ``build/flow/6_final.odb``.
@@ -216,16 +243,14 @@ outline and the placement against ``build/flow/6_final.odb``.
 Results
 -------
 
-Run 018 is the first ECO to run to its end, on run 018's closed database
-(runs/018). It replaced 13,142 INVx1 cells with INVx2 and split 43
-AOI221x1 cells, and 9,517 of the swapped cells moved when they were
-legalised with every other cell locked. Repair added 41 slew buffers and
-1,001 hold buffers. Every net was routed again from its guide in 88.8
-minutes with no marker. On the updated rules the flow's timing reads
-+38.4 ps of setup at SS and -0.3 ps of hold at FF, against +27.0 and
--21.4 ps for the closed database on the same rules.
+Run 022 is the ECO of run 020's closed database, which a full sign-off had
+passed (runs/022). It replaced 13,142 INVx1 cells with INVx2 and split 43
+AOI221x1 cells; 9,549 of the closed database's cells moved when they were
+legalised with every other cell locked, and stand in the except list with
+the 43 split gates. Repair added 331 slew buffers and 338 hold buffers, and
+every net was routed again from its guide in 120 minutes with no marker.
 
-.. list-table:: Checks on run 018's ECO database
+.. list-table:: Checks on run 022's ECO database
    :header-rows: 1
 
    * - Check
@@ -233,32 +258,33 @@ minutes with no marker. On the updated rules the flow's timing reads
    * - ``make check-banned-selftest``
      - no banned instance; the three cases failed as they must
    * - ``make eco-clock``
-     - insertion 426.0 / 352.3 / 317.1 ps and skew 119.6 / 109.1 / 106.5 ps
-       at SS / TT / FF in both modes; fails on insertion at SS and TT and on
-       skew, the closed database's tree (Clock tree document)
+     - insertion 404.3 / 335.2 / 302.6 ps and skew 111.8 / 103.5 / 102.6 ps
+       at SS / TT / FF in both modes; fails on insertion at SS and on skew
+       at every corner, the closed database's tree (Clock tree document)
    * - ``make eco-scan-shift``
      - all 16 chains shift in order against the closed database's list
    * - ``make eco-cells``
-     - SLVT 0.59%, no SLVT flop
-   * - ``signoff run signoff/p2pr_eco.toml --only frozen``
-     - pins, pin order and outline unchanged; placement fails on the 9,517
-       moved cells, none of them an SRAM
-   * - ``signoff run signoff/p2pr_eco.toml --only gatesim``
-     - passed
-   * - ``signoff run signoff/p2pr_eco.toml --only ir``
-     - VDD 3.13% (21.9 mV) against 3% at the tree's clock buffer on the top
-       edge of port 6's SRAM, as on the closed database (3.04%); VSS 2.80%
-   * - ``signoff run signoff/p2pr_eco.toml --only drc,lvs``
-     - both passed; the deck ran on 171 of 851 windows (3,341 s)
-   * - ``signoff run signoff/p2pr_eco.toml --only slack,electrical``
-     - setup +38.4 ps at SS; hold +2.6 ps at FF, +10.6 ps at TT and +17.9
-       ps at SS in both modes, every slack item passed; slew over 320 ps
-       at FF on 13 SE pins of cloned clock gates, worst 329.6 ps, and at SS
-       on 2 pins, worst 330.8 ps
+     - SLVT 0.57%, no SLVT flop
+   * - ``make eco-views``
+     - all nine views, with the 3,327 ports of ``p2pr``
+   * - ``signoff run signoff/p2pr_eco.toml --record``, in full
+     - SIGNOFF FAIL, 26 checks passed: setup +7.2 ps at SS; hold -0.4 ps at FF on one
+       endpoint (+13.2 at TT, +21.5 at SS); slew over 320 ps at FF on 14 SE
+       pins of port 1's clock gates, worst 328.2 ps; register clock-pin
+       slew 60.5 ps at TT on 6 pins against 60 ps; frozen pins, pin order,
+       outline and placement, DRC, LVS, gatesim and the rest passed
+       (static drop 1.73% on VDD and 2.93% on VSS)
 
-The ``[frozen]`` table holds every start cell's place, while the ECO must
-move the cells that it makes wider. The SRAMs, the pins and the outline are
-unchanged, as the ECO must keep them. Run 018's ECO wrote no except list;
-the ECO now writes one (Frozen cells), and its first use is the ECO of the
-next closed database. No full ``signoff run signoff/p2pr_eco.toml`` has
-been made.
+The three misses are in the pending list. The touch-up stage (above) was
+written for the first two; the clock-pin slew needs the slow leaf nets
+split, as the flow's post-route repair does, which the touch-up does not
+yet do. It is built to its incremental global route on run 022's
+database; its route has not run, so no database of this checkout has
+passed the ECO's sign-off.
+
+Run 018's ECO, on run 018's closed database, was the first to run to its
+end. It read +38.4 ps of setup at SS and +2.6 ps of hold at FF
+(``--only``), 426.0 ps of insertion and 119.6 ps of skew, 15 slew misses at
+FF and SS on SE pins, and a VDD drop of 3.13% at a clock buffer beside port
+6's SRAM, where the closed database's grid then had a gap (Floorplan, Power
+grid). It wrote no except list, so its moved cells failed frozen placement.

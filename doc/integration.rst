@@ -11,7 +11,7 @@ Views
 
 ``make views`` writes the views of the finishing stage's database
 (``6_final.odb`` in ``FLOW_OUT``) to ``build/views``, and ``make eco-views``
-those of the ECO database (``ECO_ODB``, by default ``build/eco/6_eco.odb``) to
+those of the ECO database (``ECO_ODB``, by default ``build/eco/6_eco_final.odb``) to
 ``build/eco-views``. The folders can be moved with ``VIEWS_OUT`` and
 ``ECO_VIEWS_OUT``. Each view has a rule of its own, so ``make -j`` builds them
 in parallel, and the views are never committed. The rules depend on the
@@ -103,7 +103,7 @@ from the mean clock arrival at its own registers, so the parent must clock
 the neighbouring root ports and the fabric interface at that latency at each
 corner, within the block's skew target, from the same source as ``clk``.
 
-.. list-table:: Clock latency of run 018's closed and ECO databases
+.. list-table:: Clock latency of run 020's closed database and of its ECO database (run 022)
    :header-rows: 1
 
    * - Corner
@@ -111,33 +111,29 @@ corner, within the block's skew target, from the same source as ``clk``.
      - Skew (ps), closed / ECO
      - Mean register arrival (ps), closed / ECO
    * - SS
-     - 418.4 / 426.0
-     - 116.5 / 119.6
-     - 342.3 / 347.4
+     - 400.3 / 404.3
+     - 109.8 / 111.8
+     - 333.2 / 336.7
    * - TT
-     - 346.5 / 352.3
-     - 106.8 / 109.1
+     - 332.2 / 335.2
+     - 101.9 / 103.5
      - not measured
    * - FF
-     - 312.4 / 317.1
-     - 104.7 / 106.5
-     - 238.9 / 241.9
+     - 300.1 / 302.6
+     - 101.2 / 102.6
+     - 234.2 / 236.2
 
 Insertion delay and skew are those of ``make check-clock`` and ``make
 eco-clock`` (the ECO database on the kit update's extraction rules). The
 mean arrival is the one that the port budgets count from, as the views of
-run 018 read it in the functional mode. It is printed in the SDC view's log
-(``build/views/logs/sdc_func.log``, ``build/eco-views/logs/sdc_func.log``)
-for every database that is handed off. The limits are 350 ps of insertion
-delay and 80 ps of skew at every corner, and both databases miss both, so
+run 020 and of its ECO read it in the functional mode. It is printed in the
+SDC view's log (``build/views/logs/sdc_func.log``,
+``build/eco-views/logs/sdc_func.log``) for every database that is handed
+off. The limits are 350 ps of insertion delay and 80 ps of skew at every
+corner, and both databases miss both at SS and the skew at every corner, so
 the neighbours' latency is not final: they are built to the figures of the
-database that is finally handed off, not to those of run 018.
-
-Run 019 repaired run 018's closed database after the route (runs/019). It
-reads 414.1 / 342.1 / 307.6 ps of insertion delay and 111.8 / 102.1 / 99.6
-ps of skew at SS / TT / FF (``make check-clock``), and sign-off's mean
-register arrival at SS is 342.1 ps. Its views were not built, and its ECO
-has not run.
+database that is finally handed off. Run 021's flow mends the tree (Clock
+tree document, Mended tree) and is not yet routed.
 
 ``rst_n`` is synchronous to ``clk`` and must be asserted for at least 16
 cycles, together with the root ports' links and the fabric interface, which
@@ -213,9 +209,9 @@ lower-left corner of the die, as in the LEF.
      - 13.4 to 213.4, every 50
      - 35
 
-Run 015 read 1.77% of static drop on ``VDD`` and 3.03% on ``VSS`` against the
-3% limit, the worst just above the north SRAMs (the Floorplan document, Power
-grid). The drop of the bumps, the package and the parent's own grid is not
+Run 020's closed database read 1.73% of static drop on ``VDD`` and 2.80% on
+``VSS`` against the 3% limit in its full sign-off (the Floorplan document,
+Power grid), and its ECO database (run 022) 1.73% and 2.93%. The drop of the bumps, the package and the parent's own grid is not
 included and adds to the block's.
 
 SRAMs

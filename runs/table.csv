@@ -41,3 +41,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020-side-straps,sign-off,42.9,0,1.2,,0,,full run 9195 s: SIGNOFF PASS with 28 checks; VDD 1.73% and VSS 2.80%; clock-pin slew 55.6 ps at TT; worst slew 305.4 ps at FF; 115.2 mW
 021-mended-clock-tree,tree stage,,,,,,,builder's tree mended: 7 single-load buffers removed; 28 copies of slow stages; 305 delay buffers; registers 291.7 to 349.8 ps late at SS; 11240 hold buffers
 021-mended-clock-tree,global route,36.4,0,-9.0,0,,42639,registers 291.6 to 350.7 ps late at SS (about 334 ps on the midpoint); 21 clock pins over 72 ps; not yet routed
+022-eco-of-run-020,eco,7.2,0,-0.4,0,0,43141,kit update on run 020: 13142 INVx1 swapped and 43 AOI221 split; 331 slew and 338 hold buffers; every net routed again in 120 min; flow's two-corner timing on the updated rules; 0 banned cells; insertion SS 404.3 TT 335.2 FF 302.6 ps; skew 111.8 103.5 102.6 ps; SLVT 0.57%; scan shift passed
+022-eco-of-run-020,eco sign-off,7.2,,-0.4,,0,,full run of 6_eco.odb: hold -0.4 ps at FF on 1 endpoint; 14 SE pins over 320 ps at FF (worst 328.2 ps); frozen passed with the except list; SIGNOFF FAIL with 26 checks passed (11075 s); clock-pin slew 60.5 ps at TT on 6 pins; VDD 1.73% and VSS 2.93%; 116.4 mW
+022-eco-of-run-020,eco touch-up,,,,,,,9 nets' slow loads (144 pins over 272 ps) behind BUFx6f; 3 hold buffers (+4.2 ps at FF on estimates); 24 nets to route; route stopped out of memory under a 22 GB cap beside the full sign-off

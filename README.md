@@ -9,24 +9,37 @@ outstanding to any other destination, so producer-consumer order holds
 across peers and host memory. The block is one flat hardened level in ASAP7
 with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 
-![ECO database of run 018](doc/layout_eco.png)
+![ECO database of run 022](doc/layout_eco.png)
 
-The picture is the ECO database of run 018 (`doc/layout.png` shows run
-020's closed database): the eight SRAMs of the destination queues, ports 0
-to 3 along the south edge and 4 to 7 along the north edge, the crossbar band
-between them, the host streams on the east edge, and configuration, clock
-and scan on the west edge.
+The picture is the ECO database of run 022, the kit update taken on run
+020's closed database (`doc/layout.png` shows the closed database): the
+eight SRAMs of the destination queues, ports 0 to 3 along the south edge
+and 4 to 7 along the north edge, the crossbar band between them, the host
+streams on the east edge, and configuration, clock and scan on the west
+edge.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not marked. Run 020
-put M5 straps beside the SRAMs' side edges, repaired its routed database
-without moving a clock buffer and routed every net again. A full
-`signoff run signoff/p2pr.toml --record` on it gave **SIGNOFF PASS** (28
-checks, runs/020). The design as a whole is not signed off: the
-clock tree's insertion delay and skew, which sign-off does not measure,
-still miss on it: 400.3 ps at SS
-against 350 ps and 109.8 ps of skew against 80 ps (`make check-clock`).
+The design is **not signed off**, and release 1.0 is not marked.
+
+- Closed database (run 020): a full `signoff run signoff/p2pr.toml
+  --record` gave **SIGNOFF PASS** (28 checks, runs/020).
+- ECO database (run 022, the kit update on run 020's closed database): a
+  full `signoff run signoff/p2pr_eco.toml --record` gave **SIGNOFF FAIL** (26 checks passed, 11,075 s). Three
+  items missed by a little: hold at FF by 0.4 ps on one path into port 0's
+  staging buffer, slew at FF on 14 SE pins of port 1's clock gates, up to
+  328.2 ps against 320 ps, at the far end of one `scan_en` net, and
+  register clock-pin slew at TT, 60.5 ps against 60 ps on 6 pins. The ECO
+  now ends with a touch-up stage for the first two (Kit update and ECO document,
+  Touch-up), which is built to its incremental global route; its route
+  has not yet run (runs/022).
+- Clock insertion delay and skew, which sign-off does not measure, miss on
+  both databases: 400.3 ps at SS against 350 ps and 109.8 ps of skew
+  against 80 ps on the closed database (`make check-clock`), 404.3 ps and
+  111.8 ps on the ECO database (`make eco-clock`).
+- `make signoff` has not been run on a clean clone: the flow, both full
+  sign-off runs and the ECO take about twelve hours together, more than one
+  session.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
@@ -34,10 +47,7 @@ buffer that the SRAMs had pushed off its sub-region, and a single-load
 buffer on every path (Clock tree document, Mended tree). At global route
 its registers lie at 291.6 to 350.7 ps late at SS, against 309.7 to 400.1
 ps for run 020, which is about 334 ps on the midpoint that the clock check
-takes. It also adds a hold touch-up stage after the post-route repair. Run
-021 is built to global route only; its route, repair, touch-up, finish and
-sign-off are next. The ECO database is still run 018's; the ECO waits for
-the closed database.
+takes. Run 021 is built to global route only.
 
 ### RTL freeze
 
@@ -50,35 +60,36 @@ a review finding or a failing test.
 ### Targets
 
 The closed database's figures are run 020's, from the flow at commit
-687f038 and its full `signoff run` (`full`, SIGNOFF PASS), and the ECO
-database's are run 018's, from the ECO at commit 7efd971 on run 018's
-closed database, timed on the kit update's extraction rules. `--only`
+687f038 and its full `signoff run` (`full`, SIGNOFF PASS). The ECO
+database's are run 022's, from the ECO at commit 5cc3ddb on run 020's closed
+database, timed on the kit update's extraction rules, with its full `signoff
+run signoff/p2pr_eco.toml` (`full`, before the touch-up stage). `--only`
 marks a figure from `signoff run --only`; the others come from the
 project's scripts or the bench.
 
-| Target | Limit | Closed database, run 020 | ECO database, run 018 |
+| Target | Limit | Closed database, run 020 | ECO database, run 022 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +42.9 ps (`full`) | +38.4 ps (`--only`, updated rules) |
-| hold | not negative | +1.2 ps at FF, +14.6 at TT, +23.5 at SS, both modes (`full`) | +2.6 ps at FF, +10.6 at TT, +17.9 at SS, both modes (`--only`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 305.4 ps at FF on a clock gate's SE pin (`full`) | 13 clock-gate SE pins at FF over 320 ps, worst 329.6 ps, behind `scan_en`'s buffers, and 2 pins at SS, worst 330.8 ps (`--only`) |
-| clock-pin slew | 60 ps at TT | 55.6 ps at TT, no pin over 60 ps (`full`) | not yet judged |
-| clock insertion delay | 350 ps at every corner | 400.3 ps at SS, 332.2 at TT, 300.1 at FF, SRAM clock pins included | 426.0 ps at SS, 352.3 at TT, 317.1 at FF |
-| clock skew | 80 ps at every corner | 109.8 ps at SS, 101.9 at TT, 101.2 at FF | 119.6 ps at SS, 109.1 at TT, 106.5 at FF |
+| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +42.9 ps (`full`) | +7.2 ps, +185.3 at TT, +268.7 at FF (`full`, updated rules) |
+| hold | not negative | +1.2 ps at FF, +14.6 at TT, +23.5 at SS, both modes (`full`) | **-0.4 ps at FF on 1 endpoint** (pending), +13.2 at TT, +21.5 at SS, both modes (`full`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 305.4 ps at FF on a clock gate's SE pin (`full`) | **14 SE pins of port 1's clock gates at FF over 320 ps, worst 328.2 ps** (pending), at the far end of one `scan_en` net; none at SS or TT (`full`) |
+| clock-pin slew | 60 ps at TT | 55.6 ps at TT, no pin over 60 ps (`full`) | **60.5 ps at TT on 6 of 44,622 register pins** (pending), the updated rules' wire capacitance on the leaf nets (`full`) |
+| clock insertion delay | 350 ps at every corner | 400.3 ps at SS, 332.2 at TT, 300.1 at FF, SRAM clock pins included | 404.3 ps at SS, 335.2 at TT, 302.6 at FF |
+| clock skew | 80 ps at every corner | 109.8 ps at SS, 101.9 at TT, 101.2 at FF | 111.8 ps at SS, 103.5 at TT, 102.6 at FF |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | all 44,622 flops shift in order through the ECO netlist, against the closed database's chain list |
-| gate-level workload | every bench run on the final netlist | passed (`full`) | passed, 24 items (`--only`) |
-| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 176,816 standard cells routed besides tap, fill and decap, with 16,344 hold buffers | 173,505 standard cells besides tap, fill and decap: 1,001 hold and 41 slew buffers added, 43 gates split |
-| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,896 µm² of cells, 53% | unchanged; 42,841 µm², 53% |
-| pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | pins, pin order and outline unchanged (`--only` frozen); SRAMs unchanged; 9,517 swapped cells moved (pending) |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) | routed on M2 to M7, 0 router markers |
-| SLVT share | at most 35% of instances | 0.58% (1,017 cells, clock buffers); no SLVT flop | 0.59% (1,027 cells, the clock buffers, untouched); no SLVT flop |
-| banned cells of the kit update | none on the ECO database | not counted on run 020; run 018: 13,142 INVx1 and 43 AOI221x1 (the check fails, as it must) | none |
-| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 2.80% on VSS (19.6 mV) (`full`); run 018: 3.04% on VDD | 3.13% on VDD (21.9 mV) at the clock buffer beside port 6's SRAM where run 018's closed database read 3.04%, 2.80% on VSS (`--only`) |
-| DRC | the kit's deck, no class beyond a stock block's | passed, in 171 of 851 windows (`full`) | passed, in 171 of 851 windows (`--only`) |
-| LVS | every pin and port on its net | passed (`full`) | passed (`--only`) |
+| gate-level workload | every bench run on the final netlist | passed (`full`) | passed, 24 items (`full`) |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 176,816 standard cells routed besides tap, fill and decap, with 16,344 hold buffers | 177,528 standard cells besides tap, fill and decap: 712 added (331 slew and 338 hold buffers, 43 gates split into two) |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,896 µm² of cells, 53% | unchanged; 43,141 µm², 53% |
+| pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | frozen pins, pin order, outline and placement pass (`full`), with the 9,549 cells that the ECO widened and moved and the 43 split gates in the ECO's except list |
+| signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) |
+| SLVT share | at most 35% of instances | 0.58% (1,017 cells, clock buffers); no SLVT flop | 0.57% (1,017 cells, the clock buffers, untouched); no SLVT flop |
+| banned cells of the kit update | none on the ECO database | not counted on run 020 | none (`make check-banned-selftest`); 13,142 INVx1 swapped and 43 AOI221x1 split |
+| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 2.80% on VSS (19.6 mV) (`full`) | 1.73% on VDD (12.1 mV), 2.93% on VSS (20.5 mV) (`full`) |
+| DRC | the kit's deck, no class beyond a stock block's | passed (`full`) | passed (`full`) |
+| LVS | every pin and port on its net | passed (`full`) | passed (`full`) |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
 | flush ack to released host beat | at most 5 cycles | 4 (bench `test=release`) | same RTL |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 020 `full`, and CI) | same RTL |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 020 `full`, and CI) | same RTL |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 020 `full`, and CI) | same RTL; passed (`full`) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 020 `full`, and CI) | same RTL; passed (`full`) |
 
 Earlier figures stand in the run table (`runs/table.csv`): run 019 had
 the same tree, repaired after the route with a clock buffer moved (hold
@@ -91,23 +102,27 @@ The open items, each with its figure in `signoff/pending`:
   attempts: the builder's own settings (runs 010 and 013), a tree built for
   M7's RC on M5 to M7 (runs 014 and 015), a tree built by script from the
   pin (run 017, at the tree stage), and clock gates cloned down to clusters
-  of their registers (routed in runs 018 to 020). Run 021's mended tree is
+  of their registers (routed in runs 018 to 020, and taken through the ECO
+  in run 022). Run 021's mended tree is
   the sixth; it reads about 334 ps on the midpoint at global route and is
   not yet routed (Clock tree document, Mended tree).
-- The ECO database is run 018's. Its moved cells fail the ECO
-  configuration's frozen placement until the ECO writes its except list,
-  which it now does (the ECO configuration includes that list, so it
-  cannot be read until the ECO has run again); its 15 slew misses (13
-  clock-gate SE pins at FF, 2 pins at SS, up to 11 ps over 320 ps) came
-  before the ECO took the flow's 25% slew margin; and its VDD drop of 3.13%
-  is run 018's spot, which run 020's grid removed (1.73%). The ECO of a
-  later closed database has not run; it waits for run 021.
+- The ECO database (run 022) misses hold at FF by 0.4 ps on one ingress
+  path, the slew limit at FF on 14 SE pins of port 1's clock gates, up to
+  328.2 ps, behind a `scan_en` net whose slew is the wire's, and the
+  clock-pin slew at TT on 6 register pins (60.5 ps), where the kit
+  update's wire capacitance slows the leaf nets; the ECO does not yet split
+  slow leaf nets as the flow's post-route repair does. The ECO's
+  touch-up stage, written for both, is built to its incremental global
+  route (the slow loads of 9 nets put behind buffers, 3 hold buffers, +4.2 ps
+  of hold on estimates); its route stopped out of memory beside the full
+  sign-off and has not run again, so `make eco` of this checkout has not
+  yet run to its end.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
   input can reach, since no window decoder returns its own port.
 - `make signoff` has not been run on a clean clone: the flow, both full
-  sign-off runs and the ECO take about eleven hours together, more than one
+  sign-off runs and the ECO take about twelve hours together, more than one
   session.
 
 ## Tools
@@ -156,7 +171,9 @@ With the bench, coverage and mutants beside the flow, a cold `make ci` took
 sign-off runs shared the machine, and 19 minutes 34 seconds on a clean
 clone of commit 687f038 with an empty HOME, and 22 minutes 20 seconds on a
 clean clone of commit af0ea78 (run 021's flow) with an empty HOME while the
-full sign-off of run 020 and a clock check shared the machine.
+full sign-off of run 020 and a clock check shared the machine, and 26
+minutes 36 seconds on a clean clone of commit 429aa99 (the ECO's touch-up
+stage) with an empty HOME while the ECO's full sign-off shared the machine.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
