@@ -176,6 +176,33 @@ whose pins changed. ``eco/touchup_route.tcl`` routes those nets, fills the
 rows again and writes the final views as ``6_eco_final``, which the ECO's
 sign-off reads.
 
+Run 022's sign-off also read 60.5 ps of register clock-pin slew at TT on 6
+pins, against 60 ps. All six hang on one of port 3's cloned clock gates, an
+ICGx2 driving 8 registers spread over 12 by 19 um, whose worst pin reads
+90.3 ps at SS on the routed extraction: a gate's clock pins read about 1.5
+times slower at SS than at TT. The touch-up therefore gives every ICGx1 or
+ICGx2 whose gated net reaches a register clock pin over 80 ps at SS (about
+53 ps at TT) the flow's ICGx4, and splits each leaf net of a clock buffer
+with a register clock pin over 58 ps at SS, by the rule of the flow's
+post-route repair (a copy of the buffer on the same input takes the far
+half of the registers). A first trial at 58 ps for the gates as well took
+2,027 of them, which would have moved most of the tree, and was stopped
+before its route. Cells of the closed database that the touch-up moves
+join the ECO's except list in ``frozen_except_final.toml``, which
+``signoff/p2pr_eco.toml`` includes.
+
+The router keeps the extracted wires of every other net, and takes up a
+kept wire that meets a pin away from the access point that it picks anew.
+Run 022's first touch-up routes stopped in their first pass with DRT-1231,
+a pin without an access point: an SE pin of a register in port 0's staging
+buffer, far from any new cell, on a net that had not changed (the router's
+pin-access step alone, run on the same database, gives that pin an access
+point). ``eco/touchup_route.sh`` therefore runs the route up to three
+times: the pins that stopped an attempt are listed in
+``6_eco_touchup_retry_pins.txt``, and the next attempt takes up the wires
+of every signal net on their cells and routes them from their guides. Any
+other failure ends the stage.
+
 Frozen cells
 ------------
 

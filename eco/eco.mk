@@ -34,8 +34,8 @@ eco: kit
 	$(eco_touchup_groute)
 	@$(STAGE) $(ECO_OUT)/6_eco_final.key $(ECO_OUT)/6_eco_final.odb $(ECO_OUT)/logs/6_eco_final.log \
 	  -- $(ECO_OUT)/6_eco_touchup_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl \
-	     $(PROJECT_DIR)/eco/touchup_route.tcl $(PROJECT_DIR)/flow/stream_gds.py \
-	  -- env $(ECO_ENV) $(ECO_OPENROAD) $(PROJECT_DIR)/eco/touchup_route.tcl
+	     $(PROJECT_DIR)/eco/touchup_route.tcl $(PROJECT_DIR)/eco/touchup_route.sh $(PROJECT_DIR)/flow/stream_gds.py \
+	  -- env $(ECO_ENV) $(PROJECT_DIR)/eco/touchup_route.sh $(ECO_OPENROAD) $(PROJECT_DIR)/eco/touchup_route.tcl
 
 # the touch-up of the routed ECO database (from run 022): load-pin slew and hold on its own extraction, then only
 # the changed nets routed again, fill, views and extraction as 6_eco_final

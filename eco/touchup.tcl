@@ -119,6 +119,100 @@ dict for {net_name names} $loads {
     puts "eco touchup: $count loads of $net_name behind eco_slew_split_$split at ([format %.1f $x], [format %.1f $y])"
 }
 set_max_transition $slew_limit [current_design]
+
+# leaf nets of the tree split where a register clock pin is slow, by the rule of the flow's repair stage
+# Run 022's sign-off read 60.5 ps at TT on 6 register clock pins (limit 60 ps) on the updated rules. A leaf net of a
+# buffer with a register clock pin over 58 ps at SS, as read here on the routed extraction, gets a copy of its
+# buffer on the same input, which takes the half of the registers farthest from the buffer, placed at their
+# centroid. Only leaf nets that drive registers alone are split; the copy is kept like the tree's own buffers.
+set split_limit 58.0
+set leaf_splits {}
+foreach inst $clock_cells {
+    set output {}
+    set input {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} { set output $iterm } else { set input $iterm }
+    }
+    set sinks {}
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {[[[$iterm getInst] getMaster] isBlock] || ![get_property $pin is_register_clock]} { set sinks {}; break }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+        lappend sinks $iterm
+    }
+    if {[llength $sinks] < 4 || $worst <= $split_limit} continue
+    lappend leaf_splits [list $inst $input $output $sinks $worst]
+}
+foreach split $leaf_splits {
+    lassign $split inst input output sinks worst
+    lassign [$inst getLocation] x y
+    set by_distance {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sx sy
+        lappend by_distance [list [expr {abs($sx - $x) + abs($sy - $y)}] $iterm]
+    }
+    set far [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {[llength $sinks] / 2 - 1}]]
+    set name [$inst getName]_eco_split
+    set net [odb::dbNet_create $block [[$output getNet] getName]_eco_split]
+    $net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    set sx 0
+    set sy 0
+    foreach entry $far {
+        set iterm [lindex $entry 1]
+        lassign [[$iterm getInst] getLocation] px py
+        incr sx $px
+        incr sy $py
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+    lappend clock_cells $copy
+    puts [format "eco touchup: leaf %s (%s, %d registers, worst %.1f ps at SS) split, %d registers to %s" \
+        [$inst getName] [[$inst getMaster] getName] [llength $sinks] $worst [llength $far] $name]
+}
+puts "eco touchup: [llength $leaf_splits] leaf nets split"
+
+# clock gates whose gated net reaches a register clock pin over 80 ps at SS take the flow's larger gate
+# Run 022's six pins over 60 ps at TT lie on one of port 3's cloned gates, an ICGx2 driving 8 registers spread over
+# 12 by 19 um; the flow's clone step gives clusters over 8 registers an ICGx4. That gate's worst pin reads 90.3 ps at
+# SS here, so a gate's clock pins read about 1.5 times slower at SS than at TT, and 80 ps at SS is about 53 ps at
+# TT. A first trial at the buffers' 58 ps took 2,027 of the gates, which would have moved most of the clock tree.
+set gate_limit 80.0
+set gate_swaps 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^ICGx[12]_ASAP7_75t_(\w+)$} $master_name -> flavour]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {![get_property $pin is_register_clock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $gate_limit} continue
+    set larger [$db findMaster ICGx4_ASAP7_75t_$flavour]
+    if {$larger eq "NULL"} { error "eco touchup: no ICGx4_ASAP7_75t_$flavour" }
+    $inst swapMaster $larger
+    incr gate_swaps
+    puts [format "eco touchup: clock gate %s (%s, %d pins, worst %.1f ps at SS) to %s" [$inst getName] $master_name \
+        [expr {[llength [$net getITerms]] - 1}] $worst [$larger getName]]
+}
+global_connect
+puts "eco touchup: $gate_swaps clock gates made larger"
+
 repair_timing -hold -hold_margin 4 -setup_margin 10 -max_buffer_percent 1
 report_corner_slack 6_eco_touchup_estimated
 foreach inst $clock_cells { $inst setDoNotTouch 0 }
@@ -170,12 +264,43 @@ foreach net [$block getNets] {
     if {$touched} { incr rerouted }
 }
 puts "eco touchup: $rerouted nets to route again"
+
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $eco_out/reports/6_eco_touchup_congestion.rpt
 
-# cells of the ECO database that moved: sign-off's frozen placement judges those of the closed database
+# cells of the ECO database that moved: sign-off's frozen placement judges those of the closed database, so they
+# join the ECO's except list (frozen_except.toml, from eco/eco.tcl) in frozen_except_final.toml
+set touchup_moved {}
 foreach name $free {
     if {[dict exists $places $name] && [[$block findInst $name] getLocation] ne [dict get $places $name]} {
         puts "eco touchup: [dict get $masters $name] $name moved"
+        lappend touchup_moved [string map {\\ {}} $name]
     }
 }
+set handle [open $eco_out/frozen_except.toml]
+set text [read $handle]
+close $handle
+if {![regexp {\nreason = "([^"]*)"\n} $text -> eco_reason]} { error "eco touchup: frozen_except.toml has no reason" }
+if {![regexp {\nexcept = \[\n(.*)\]} $text -> body]} { error "eco touchup: frozen_except.toml has no except list" }
+set names {}
+foreach line [split $body \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^  "([^"]+)",$} $line -> name]} { error "eco touchup: unread line in frozen_except.toml: $line" }
+    lappend names $name
+}
+set added 0
+foreach name $touchup_moved {
+    if {$name ni $names} { lappend names $name; incr added }
+}
+set except [open $eco_out/frozen_except_final.toml.partial w]
+puts $except "# Generated by eco/touchup.tcl on the ECO's run: frozen_except.toml of eco/eco.tcl, and the cells of the closed"
+puts $except "# database that the touch-up moved."
+puts $except "\[frozen\]"
+puts $except "reason = \"$eco_reason; the touch-up's larger clock gates ($added more moved when legalised with every other\
+    cell locked)\""
+puts $except "except = \["
+foreach name $names { puts $except "  \"$name\"," }
+puts $except "\]"
+close $except
+file rename -force $eco_out/frozen_except_final.toml.partial $eco_out/frozen_except_final.toml
+puts "eco touchup: [llength $touchup_moved] cells moved, $added of them new to the except list, [llength $names] listed"
 write_stage $eco_out/6_eco_touchup_groute.odb

@@ -1,6 +1,7 @@
-# build/eco/frozen_except.toml is written by the ECO (eco/eco.tcl): the closed database's cells that it moved or
-# removed, each one swapped, resized or split by the kit update, as [frozen]'s except list
-include = ["signoff/p2pr.limits.toml", "signoff/p2pr.power.toml", "build/eco/frozen_except.toml"]
+# build/eco/frozen_except_final.toml is written by the ECO (eco/eco.tcl, then eco/touchup.tcl): the closed
+# database's cells that it moved or removed, each one swapped, resized or split by the kit update or made larger by
+# the touch-up, as [frozen]'s except list
+include = ["signoff/p2pr.limits.toml", "signoff/p2pr.power.toml", "build/eco/frozen_except_final.toml"]
 design = "design.json"
 patience = 3
 
