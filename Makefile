@@ -63,7 +63,7 @@ doc/layout.png: build/flow/reports/6_final.png
 	convert $< -colors 32 -resize 640x $@
 
 # the README's picture of the ECO database
-build/eco/reports/6_eco.png: build/eco/6_eco_final.odb eco/picture.tcl
+build/eco/reports/6_eco.png: build/eco/6_eco_hold.odb eco/picture.tcl
 	mkdir -p $(dir $@)
 	env PICTURE_ODB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit eco/picture.tcl
 

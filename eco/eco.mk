@@ -4,7 +4,7 @@
 KIT_DIR ?= $(BUILD_DIR)/kit
 ECO_OUT ?= $(BUILD_DIR)/eco
 ECO_INPUT ?= $(FLOW_OUT)/6_final.odb
-ECO_ODB ?= $(ECO_OUT)/6_eco_final.odb
+ECO_ODB ?= $(ECO_OUT)/6_eco_hold.odb
 ECO_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 ECO_OPENROAD = openroad -threads $(THREADS) -no_init -exit
 ECO_ENV = $(FLOW_ENV) P2PR_THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) ECO_INPUT=$(ECO_INPUT) ECO_OUT=$(ECO_OUT)
@@ -36,6 +36,10 @@ eco: kit
 	  -- $(ECO_OUT)/6_eco_touchup_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl \
 	     $(PROJECT_DIR)/eco/touchup_route.tcl $(PROJECT_DIR)/eco/touchup_route.sh $(PROJECT_DIR)/flow/stream_gds.py \
 	  -- env $(ECO_ENV) $(PROJECT_DIR)/eco/touchup_route.sh $(ECO_OPENROAD) $(PROJECT_DIR)/eco/touchup_route.tcl
+	@$(STAGE) $(ECO_OUT)/6_eco_hold.key $(ECO_OUT)/6_eco_hold.odb $(ECO_OUT)/logs/6_eco_hold.log \
+	  -- $(ECO_OUT)/6_eco_final.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/eco/hold_vt.tcl \
+	     $(PROJECT_DIR)/flow/stream_gds.py \
+	  -- env $(ECO_ENV) $(ECO_OPENROAD) $(PROJECT_DIR)/eco/hold_vt.tcl
 
 # the touch-up of the routed ECO database (from run 022): load-pin slew and hold on its own extraction, then only
 # the changed nets routed again, fill, views and extraction as 6_eco_final
@@ -82,7 +86,7 @@ eco-clock:
 
 # every chain shifted through the ECO netlist, against the closed database's chain list
 eco-scan-shift:
-	env FLOW_HOME=$(FLOW_HOME) SCAN_THREADS=$(THREADS) SCAN_NETLIST=$(ECO_OUT)/6_eco_final.v SCAN_CHAINS=$(ECO_CHAINS) \
+	env FLOW_HOME=$(FLOW_HOME) SCAN_THREADS=$(THREADS) SCAN_NETLIST=$(ECO_OUT)/6_eco_hold.v SCAN_CHAINS=$(ECO_CHAINS) \
 	  SCAN_WORK=$(ECO_OUT)/scan-shift $(PROJECT_DIR)/scripts/scan_shift_check.sh
 
 eco-cells:

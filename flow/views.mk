@@ -7,7 +7,8 @@ VIEWS_ODB ?= $(FLOW_OUT)/6_final.odb
 RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 ECO_OUT ?= $(BUILD_DIR)/eco
-ECO_ODB ?= $(ECO_OUT)/6_eco.odb
+# the ECO's last database, after its touch-up and the hold stage (eco/eco.mk reads the same default)
+ECO_ODB ?= $(ECO_OUT)/6_eco_hold.odb
 ECO_VIEWS_OUT ?= $(BUILD_DIR)/eco-views
 # the kit update's extraction rules once the kit is built
 KIT_DIR ?= $(BUILD_DIR)/kit

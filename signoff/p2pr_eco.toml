@@ -10,8 +10,8 @@ eco = "build/eco"
 
 [files]
 synth = "build/synth/results/asap7/p2pr/base/1_2_yosys.v"
-odb = "$eco/6_eco_final.odb"
-gds = "$eco/6_eco_final.gds"
+odb = "$eco/6_eco_hold.odb"
+gds = "$eco/6_eco_hold.gds"
 
 # the kit update's extraction rules, which make kit writes
 [[corner]]
