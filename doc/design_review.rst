@@ -6,7 +6,7 @@ concrete cases through it. Each finding below changed the plan or was answered
 by it, and names the test or run that covers it. A second round on the plan
 added S1 to S4, and a third, on the clock, DFT and sizing changes after the
 first full pass (runs 013 and 015), added T1 to T6. A review of what had
-landed after run 015 added C1 to C9, each with its state after run 022.
+landed after run 015 added C1 to C9, each with its state after run 023.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,8 @@ landed after run 015 added C1 to C9, each with its state after run 022.
        from a root buffer at the pin (run 017, taps at 235 ps), and clock
        gates cloned down to their registers' clusters under one builder
        tree (routed in runs 018 to 020; run 020: 400.3 ps at SS, skew
-       109.8 ps; its ECO database, run 022: 404.3 ps, skew 111.8 ps). Run
+       109.8 ps; its ECO database, runs 022 and 023: 404.3 ps, skew 111.8
+       ps). Run
        020's trace found the late side in the builder's
        tree itself: a 90 to 105 ps stage behind a buffer that the SRAMs
        had pushed off its sub-region, and a single-load buffer on every
@@ -238,7 +239,7 @@ landed after run 015 added C1 to C9, each with its state after run 022.
        350.7 ps late at global route (about 334 ps on the midpoint), not
        yet routed. The stage budget is in the Clock tree document.
      - ``make check-clock`` on runs 015, 017, 018, 019 and 020, and ``make
-       eco-clock`` on the ECO databases of runs 018 and 022; runs/021; row
+       eco-clock`` on the ECO databases of runs 018, 022 and 023; runs/021; row
        ``clock_insertion`` of the pending list.
    * - C2
      - Clock-pin slew at TT 104.5 ps on 208 register pins (run 015), leaf
@@ -248,11 +249,12 @@ landed after run 015 added C1 to C9, each with its state after run 022.
        24 registers within 30 µm, and the post-route repair splits a leaf
        net with a register clock pin over 58 ps at SS; run 020 reads 55.6
        ps at TT with no pin over 60 ps (run 019: 57.3 ps). The aim of 55 ps
-       is missed by 0.6 ps. The ECO database (run 022) reads
-       60.5 ps at TT on 6 pins in its full sign-off (listed): the kit
-       update's wire capacitance on the leaf nets, which the ECO does not
-       yet split.
-     - Full ``signoff run`` of runs 019 and 020 (clocks).
+       is missed by 0.6 ps. Run 022's ECO database read 60.5 ps at TT on
+       6 pins, all behind one cloned ICGx2 whose net the kit update's wire
+       capacitance had slowed; run 023's touch-up gives the gates whose
+       pins read over 80 ps at SS an ICGx4 (17 gates), and its database
+       reads 57.4 ps at TT.
+     - Full ``signoff run`` of runs 019, 020, 022 and 023 (clocks).
    * - C3
      - 57,021 hold buffers from a 20 ps margin on every endpoint.
      - medium
@@ -275,11 +277,13 @@ landed after run 015 added C1 to C9, each with its state after run 022.
        that sign-off passes; it now reads them again after the SPEF, and
        run 021's flow adds a hold touch-up that routes only the changed
        nets (tried on run 020 up to its route). Run 022's ECO database
-       misses hold at FF by 0.4 ps on one ingress path (listed); the ECO's
-       touch-up stage repairs it on the routed extraction and is built up
-       to its route.
-     - Full ``signoff run`` of runs 020 and 022 (slack); runs/016, 019,
-       020 and 022.
+       missed hold at FF by 0.4 ps on one ingress path; run 023's touch-up
+       repaired it, its route left -1.3 ps on two paths below a clock
+       branch that a leaf split had made later, and the ECO's hold stage
+       swapped their launching registers to RVT with no wire changed: +0.4
+       ps at FF in the full sign-off.
+     - Full ``signoff run`` of runs 020, 022 and 023 (slack); runs/016,
+       019, 020, 022 and 023.
    * - C5
      - VSS drop 3.03% against 3% above the north SRAMs.
      - medium
@@ -300,11 +304,12 @@ landed after run 015 added C1 to C9, each with its state after run 022.
        cloned clock gates at FF: 15 pins on run 018's (repaired with 10%)
        and 14 on run 022's (25%), up to 328.2 ps, all far loads of one
        ``scan_en`` net whose driver puts out 16.8 ps, so the slew is the
-       wire's and ``repair_design`` does not see it (listed). The ECO's
-       touch-up stage splits such loads off behind a buffer, and is built
-       up to its route.
+       wire's and ``repair_design`` does not see it. The ECO's touch-up
+       splits loads over 85% of the limit off behind a buffer at their
+       centre; run 023's database reads no pin over 320 ps (worst 274.2
+       ps at FF).
      - ``signoff run --only electrical`` on run 018, the full run on runs
-       019, 020 and 022.
+       019, 020, 022 and 023.
    * - C7
      - The planned size of about 50,000 instances against 141,000 measured.
      - low
@@ -332,6 +337,8 @@ landed after run 015 added C1 to C9, each with its state after run 022.
        (8 pins). The ECO of run 020 (run 022) brought setup on those rules
        to +7.2 ps at SS in the full sign-off, with 331 slew and 338 hold
        buffers; its database reads 404.3 ps of insertion and 111.8 ps of
-       skew at SS.
-     - ECO steps of runs 018 and 022, ``make eco-clock``, ``make
-       updated-rc-timing`` on run 020, and the full sign-off of run 022.
+       skew at SS. Run 023's touch-up and hold stages leave +7.0 ps at SS
+       and the same insertion and skew.
+     - ECO steps of runs 018, 022 and 023, ``make eco-clock``, ``make
+       updated-rc-timing`` on run 020, and the full sign-off of runs 022
+       and 023.

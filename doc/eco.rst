@@ -71,7 +71,7 @@ ECO
 ``make eco`` starts from the finishing stage's database
 (``ECO_INPUT``, by default ``$(FLOW_OUT)/6_final.odb``) and never rebuilds it,
 so ``make finish`` must have run. It writes to ``ECO_OUT`` (by default
-``build/eco``) in five steps, each kept while its inputs are unchanged.
+``build/eco``) in six steps, each kept while its inputs are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -89,13 +89,19 @@ so ``make finish`` must have run. It writes to ``ECO_OUT`` (by default
      - ``eco/route.tcl``
      - ``6_eco.odb``, ``6_eco.def``, ``6_eco.gds``, ``6_eco.v`` (without
        fill and taps), ``6_eco.spef`` (updated rules)
-   * - touch-up: load-pin slew and hold on the routed database's own
-       extraction, incremental global route
+   * - touch-up: load-pin slew, slow clock gates and leaves, and hold on
+       the routed database's own extraction, incremental global route
      - ``eco/touchup.tcl``
-     - ``6_eco_touchup_groute.odb``
-   * - detailed route of the changed nets, fill, views
-     - ``eco/touchup_route.tcl``
+     - ``6_eco_touchup_groute.odb``, ``frozen_except_final.toml``
+   * - detailed route of the changed nets (up to three attempts), fill,
+       views
+     - ``eco/touchup_route.sh``, ``eco/touchup_route.tcl``
      - ``6_eco_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef``
+   * - hold: launching registers of the last hold misses to their RVT
+       twin, no wire changed, views
+     - ``eco/hold_vt.tcl``
+     - ``6_eco_hold.odb``, ``.def``, ``.gds``, ``.v``, ``.spef``; the
+       ECO's sign-off, checks and views read these
 
 The ECO session reads the slow and fast corners as the flow sets them up,
 the updated layer RC and the extracted parasitics of the closed database at
@@ -203,6 +209,24 @@ times: the pins that stopped an attempt are listed in
 of every signal net on their cells and routes them from their guides. Any
 other failure ends the stage.
 
+Hold stage
+----------
+
+The touch-up's route changes the parasitics that its hold repair
+estimated: in run 023 a leaf split added a second buffer on a parent clock
+net, the branch below it was clocked later, and two paths captured there
+read -1.3 ps and -0.8 ps of hold at FF after the route, against +4.1 ps on
+the estimates (runs/023). ``eco/hold_vt.tcl`` mends such last misses
+without a route. It reads ``6_eco_final.odb`` and its extraction, and for
+each path under 2 ps of hold at FF swaps the launching register to its RVT
+twin, which has the same size and pins and differs only in the implant,
+so that every wire stays. A swap is kept only if every setup path from
+that register keeps 5 ps at SS; a start without a twin, or one already
+swapped, is left and the miss stays in the log. The stage then writes the
+views again from the same wires and extracts them. Its paths are read
+from the timer's reports (``reports/6_eco_hold_paths.rpt``), since
+``find_timing_paths`` with a corner stopped this OpenROAD on an assertion.
+
 Frozen cells
 ------------
 
@@ -215,7 +239,10 @@ closed database's cells that it moved or removed as ``[frozen]``'s
 ``except`` list and the reason. Only a cell whose master the ECO changed
 (swapped or resized) may stand in it as moved, and only a split gate as
 removed; any other cell that moved or went stops the ECO with an error.
-``signoff/p2pr_eco.toml`` includes that file, so the ECO must have run
+The touch-up adds the closed database's cells that it moves (the clock
+gates that it makes larger) and writes the whole list as
+``frozen_except_final.toml``. ``signoff/p2pr_eco.toml`` includes that
+file, so the ECO must have run
 before its sign-off; every other start cell, the SRAMs among them, must
 keep its place, and sign-off fails a name on the list that matches no
 change.
@@ -262,7 +289,7 @@ it at other rules, for example the platform's, for a comparison.
      - SLVT share and SLVT flops (``scripts/check_cells.tcl``)
 
 ``signoff/p2pr_eco.toml`` includes the same locked limits and power sources
-as ``signoff/p2pr.toml``, reads ``6_eco_final.odb`` and ``6_eco_final.gds`` (the folder
+as ``signoff/p2pr.toml``, reads ``6_eco_hold.odb`` and ``6_eco_hold.gds`` (the folder
 is the entry ``eco`` of ``[vars]``), times every corner on
 ``build/kit/rcx_patterns.rules``, and freezes the pins, their order, the
 outline and the placement against ``build/flow/6_final.odb``.
@@ -276,8 +303,17 @@ AOI221x1 cells; 9,549 of the closed database's cells moved when they were
 legalised with every other cell locked, and stand in the except list with
 the 43 split gates. Repair added 331 slew buffers and 338 hold buffers, and
 every net was routed again from its guide in 120 minutes with no marker.
+Its full sign-off gave SIGNOFF FAIL with 26 checks passed: hold -0.4 ps at
+FF on one endpoint, 14 SE pins of port 1's clock gates over 320 ps at FF
+(worst 328.2 ps), and register clock-pin slew 60.5 ps at TT on 6 pins.
 
-.. list-table:: Checks on run 022's ECO database
+Run 023 is the touch-up and hold stages on run 022's database (runs/023).
+The touch-up put 144 slow loads of 9 nets behind buffers, split 2 buffer
+leaves, made 17 clock gates larger and added 40 hold buffers; its route of
+the 151 changed nets passed on the third attempt. The hold stage then
+swapped two launching registers to RVT.
+
+.. list-table:: Checks on run 023's ECO database (``6_eco_hold``)
    :header-rows: 1
 
    * - Check
@@ -291,23 +327,12 @@ every net was routed again from its guide in 120 minutes with no marker.
    * - ``make eco-scan-shift``
      - all 16 chains shift in order against the closed database's list
    * - ``make eco-cells``
-     - SLVT 0.57%, no SLVT flop
+     - 177,579 standard cells, SLVT 0.57%, no SLVT flop
    * - ``make eco-views``
-     - all nine views, with the 3,327 ports of ``p2pr``
+     - all nine views, with the 3,327 ports of ``p2pr``; mean clock arrival
+       336.7 ps at SS and 236.2 ps at FF
    * - ``signoff run signoff/p2pr_eco.toml --record``, in full
-     - SIGNOFF FAIL, 26 checks passed: setup +7.2 ps at SS; hold -0.4 ps at FF on one
-       endpoint (+13.2 at TT, +21.5 at SS); slew over 320 ps at FF on 14 SE
-       pins of port 1's clock gates, worst 328.2 ps; register clock-pin
-       slew 60.5 ps at TT on 6 pins against 60 ps; frozen pins, pin order,
-       outline and placement, DRC, LVS, gatesim and the rest passed
-       (static drop 1.73% on VDD and 2.93% on VSS)
-
-The three misses are in the pending list. The touch-up stage (above) was
-written for the first two; the clock-pin slew needs the slow leaf nets
-split, as the flow's post-route repair does, which the touch-up does not
-yet do. It is built to its incremental global route on run 022's
-database; its route has not run, so no database of this checkout has
-passed the ECO's sign-off.
+     - @@VERDICT@@
 
 Run 018's ECO, on run 018's closed database, was the first to run to its
 end. It read +38.4 ps of setup at SS and +2.6 ps of hold at FF

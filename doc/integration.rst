@@ -11,7 +11,8 @@ Views
 
 ``make views`` writes the views of the finishing stage's database
 (``6_final.odb`` in ``FLOW_OUT``) to ``build/views``, and ``make eco-views``
-those of the ECO database (``ECO_ODB``, by default ``build/eco/6_eco_final.odb``) to
+those of the ECO database (``ECO_ODB``, by default ``build/eco/6_eco_hold.odb``, the
+ECO's last stage) to
 ``build/eco-views``. The folders can be moved with ``VIEWS_OUT`` and
 ``ECO_VIEWS_OUT``. Each view has a rule of its own, so ``make -j`` builds them
 in parallel, and the views are never committed. The rules depend on the
@@ -103,7 +104,7 @@ from the mean clock arrival at its own registers, so the parent must clock
 the neighbouring root ports and the fabric interface at that latency at each
 corner, within the block's skew target, from the same source as ``clk``.
 
-.. list-table:: Clock latency of run 020's closed database and of its ECO database (run 022)
+.. list-table:: Clock latency of run 020's closed database and of its ECO database (run 023)
    :header-rows: 1
 
    * - Corner

@@ -44,3 +44,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022-eco-of-run-020,eco,7.2,0,-0.4,0,0,43141,kit update on run 020: 13142 INVx1 swapped and 43 AOI221 split; 331 slew and 338 hold buffers; every net routed again in 120 min; flow's two-corner timing on the updated rules; 0 banned cells; insertion SS 404.3 TT 335.2 FF 302.6 ps; skew 111.8 103.5 102.6 ps; SLVT 0.57%; scan shift passed
 022-eco-of-run-020,eco sign-off,7.2,,-0.4,,0,,full run of 6_eco.odb: hold -0.4 ps at FF on 1 endpoint; 14 SE pins over 320 ps at FF (worst 328.2 ps); frozen passed with the except list; SIGNOFF FAIL with 26 checks passed (11075 s); clock-pin slew 60.5 ps at TT on 6 pins; VDD 1.73% and VSS 2.93%; 116.4 mW
 022-eco-of-run-020,eco touch-up,,,,,,,9 nets' slow loads (144 pins over 272 ps) behind BUFx6f; 3 hold buffers (+4.2 ps at FF on estimates); 24 nets to route; route stopped out of memory under a 22 GB cap beside the full sign-off
+023-eco-touch-up,eco touch-up,7.0,0,-1.3,0,0,43147,touch-up of run 022's ECO database: 9 nets' slow loads behind BUFx6f; 2 buffer leaves split; 17 ICGx2 to ICGx4; 40 hold buffers; 151 nets routed again on the third attempt (DRT-1231 on two SE pins far from any change); hold -1.3 ps at FF below a branch that a leaf split made later
+023-eco-touch-up,eco hold stage,7.0,0,0.4,0,0,43147,2 launching registers SDFHx1 LVT to RVT with no wire changed; flow's two-corner session on a new extraction; 177579 standard cells; SLVT 0.57%; scan shift passed; insertion SS 404.3 TT 335.2 FF 302.6 ps; skew 111.8 103.5 102.6 ps

@@ -9,9 +9,9 @@ outstanding to any other destination, so producer-consumer order holds
 across peers and host memory. The block is one flat hardened level in ASAP7
 with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 
-![ECO database of run 022](doc/layout_eco.png)
+![ECO database of run 023](doc/layout_eco.png)
 
-The picture is the ECO database of run 022, the kit update taken on run
+The picture is the ECO database of run 023, the kit update taken on run
 020's closed database (`doc/layout.png` shows the closed database): the
 eight SRAMs of the destination queues, ports 0 to 3 along the south edge
 and 4 to 7 along the north edge, the crossbar band between them, the host
@@ -24,22 +24,20 @@ The design is **not signed off**, and release 1.0 is not marked.
 
 - Closed database (run 020): a full `signoff run signoff/p2pr.toml
   --record` gave **SIGNOFF PASS** (28 checks, runs/020).
-- ECO database (run 022, the kit update on run 020's closed database): a
-  full `signoff run signoff/p2pr_eco.toml --record` gave **SIGNOFF FAIL** (26 checks passed, 11,075 s). Three
-  items missed by a little: hold at FF by 0.4 ps on one path into port 0's
-  staging buffer, slew at FF on 14 SE pins of port 1's clock gates, up to
-  328.2 ps against 320 ps, at the far end of one `scan_en` net, and
-  register clock-pin slew at TT, 60.5 ps against 60 ps on 6 pins. The ECO
-  now ends with a touch-up stage for the first two (Kit update and ECO document,
-  Touch-up), which is built to its incremental global route; its route
-  has not yet run (runs/022).
+- ECO database (run 023: run 022's ECO of run 020's closed database, then
+  its touch-up and hold stages): a full `signoff run
+  signoff/p2pr_eco.toml --record` is running on it (`6_eco_hold.odb`);
+  its slack check has passed (setup +7.0 ps at SS, hold +0.4 ps at FF),
+  and its timing reports read no slew over 320 ps and a register
+  clock-pin slew of 57.4 ps at TT. Run 022's own database had failed on
+  hold, slew and clock-pin slew (runs/022, runs/023).
 - Clock insertion delay and skew, which sign-off does not measure, miss on
   both databases: 400.3 ps at SS against 350 ps and 109.8 ps of skew
   against 80 ps on the closed database (`make check-clock`), 404.3 ps and
   111.8 ps on the ECO database (`make eco-clock`).
 - `make signoff` has not been run on a clean clone: the flow, both full
-  sign-off runs and the ECO take about twelve hours together, more than one
-  session.
+  sign-off runs and the ECO with its touch-up take more than twelve hours
+  together, more than one session.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
@@ -61,27 +59,28 @@ a review finding or a failing test.
 
 The closed database's figures are run 020's, from the flow at commit
 687f038 and its full `signoff run` (`full`, SIGNOFF PASS). The ECO
-database's are run 022's, from the ECO at commit 5cc3ddb on run 020's closed
-database, timed on the kit update's extraction rules, with its full `signoff
-run signoff/p2pr_eco.toml` (`full`, before the touch-up stage). `--only`
+database's are run 023's: run 022's ECO at commit 5cc3ddb on run 020's
+closed database, then the touch-up at commit 3cf3b0b and the hold stage at
+commit 975ac32, timed on the kit update's extraction rules, with its full
+`signoff run signoff/p2pr_eco.toml` (`full`). `--only`
 marks a figure from `signoff run --only`; the others come from the
 project's scripts or the bench.
 
-| Target | Limit | Closed database, run 020 | ECO database, run 022 |
+| Target | Limit | Closed database, run 020 | ECO database, run 023 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +42.9 ps (`full`) | +7.2 ps, +185.3 at TT, +268.7 at FF (`full`, updated rules) |
-| hold | not negative | +1.2 ps at FF, +14.6 at TT, +23.5 at SS, both modes (`full`) | **-0.4 ps at FF on 1 endpoint** (pending), +13.2 at TT, +21.5 at SS, both modes (`full`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 305.4 ps at FF on a clock gate's SE pin (`full`) | **14 SE pins of port 1's clock gates at FF over 320 ps, worst 328.2 ps** (pending), at the far end of one `scan_en` net; none at SS or TT (`full`) |
-| clock-pin slew | 60 ps at TT | 55.6 ps at TT, no pin over 60 ps (`full`) | **60.5 ps at TT on 6 of 44,622 register pins** (pending), the updated rules' wire capacitance on the leaf nets (`full`) |
+| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +42.9 ps (`full`) | +7.0 ps, +185.0 at TT, +270.4 at FF (`full`, updated rules) |
+| hold | not negative | +1.2 ps at FF, +14.6 at TT, +23.5 at SS, both modes (`full`) | +0.4 ps at FF, +13.1 at TT, +19.8 at SS, both modes (`full`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 305.4 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 274.2 ps at FF on a clock buffer's input, 272.2 ps at SS on a clock gate's SE pin (`full`) |
+| clock-pin slew | 60 ps at TT | 55.6 ps at TT, no pin over 60 ps (`full`) | 57.4 ps at TT, no pin over 60 ps (`full`) |
 | clock insertion delay | 350 ps at every corner | 400.3 ps at SS, 332.2 at TT, 300.1 at FF, SRAM clock pins included | 404.3 ps at SS, 335.2 at TT, 302.6 at FF |
 | clock skew | 80 ps at every corner | 109.8 ps at SS, 101.9 at TT, 101.2 at FF | 111.8 ps at SS, 103.5 at TT, 102.6 at FF |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | all 44,622 flops shift in order through the ECO netlist, against the closed database's chain list |
 | gate-level workload | every bench run on the final netlist | passed (`full`) | passed, 24 items (`full`) |
-| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 176,816 standard cells routed besides tap, fill and decap, with 16,344 hold buffers | 177,528 standard cells besides tap, fill and decap: 712 added (331 slew and 338 hold buffers, 43 gates split into two) |
-| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,896 µm² of cells, 53% | unchanged; 43,141 µm², 53% |
-| pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | frozen pins, pin order, outline and placement pass (`full`), with the 9,549 cells that the ECO widened and moved and the 43 split gates in the ECO's except list |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 176,816 standard cells routed besides tap, fill and decap, with 16,344 hold buffers | 177,579 standard cells besides tap, fill and decap: 763 added (331 slew and 378 hold buffers, 9 load-split buffers, 2 clock leaf copies, 43 gates split into two) |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,896 µm² of cells, 53% | unchanged; 43,147 µm², 53% |
+| pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | frozen pins, pin order, outline and placement pass (`full`), with the ECO's except list: 9,549 cells that it widened and moved, 12 clock gates that the touch-up made larger and moved, and the 43 split gates |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) |
-| SLVT share | at most 35% of instances | 0.58% (1,017 cells, clock buffers); no SLVT flop | 0.57% (1,017 cells, the clock buffers, untouched); no SLVT flop |
+| SLVT share | at most 35% of instances | 0.58% (1,017 cells, clock buffers); no SLVT flop | 0.57% (1,019 cells, the clock buffers and two leaf copies); no SLVT flop |
 | banned cells of the kit update | none on the ECO database | not counted on run 020 | none (`make check-banned-selftest`); 13,142 INVx1 swapped and 43 AOI221x1 split |
 | static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 2.80% on VSS (19.6 mV) (`full`) | 1.73% on VDD (12.1 mV), 2.93% on VSS (20.5 mV) (`full`) |
 | DRC | the kit's deck, no class beyond a stock block's | passed (`full`) | passed (`full`) |
@@ -96,34 +95,26 @@ the same tree, repaired after the route with a clock buffer moved (hold
 -7.3 ps at FF on 3 endpoints), run 017 the builder's tree (insertion 408.1
 ps, skew 83.6 ps at SS) and run 015 the best setup in sign-off (+84.2 ps).
 
-The open items, each with its figure in `signoff/pending`:
+The open items (the clock's figures stand in `signoff/pending`):
 
 - Clock insertion delay and skew on both databases, after five routed
   attempts: the builder's own settings (runs 010 and 013), a tree built for
   M7's RC on M5 to M7 (runs 014 and 015), a tree built by script from the
   pin (run 017, at the tree stage), and clock gates cloned down to clusters
   of their registers (routed in runs 018 to 020, and taken through the ECO
-  in run 022). Run 021's mended tree is
+  in runs 022 and 023). Run 021's mended tree is
   the sixth; it reads about 334 ps on the midpoint at global route and is
   not yet routed (Clock tree document, Mended tree).
-- The ECO database (run 022) misses hold at FF by 0.4 ps on one ingress
-  path, the slew limit at FF on 14 SE pins of port 1's clock gates, up to
-  328.2 ps, behind a `scan_en` net whose slew is the wire's, and the
-  clock-pin slew at TT on 6 register pins (60.5 ps), where the kit
-  update's wire capacitance slows the leaf nets; the ECO does not yet split
-  slow leaf nets as the flow's post-route repair does. The ECO's
-  touch-up stage, written for both, is built to its incremental global
-  route (the slow loads of 9 nets put behind buffers, 3 hold buffers, +4.2 ps
-  of hold on estimates); its route stopped out of memory beside the full
-  sign-off and has not run again, so `make eco` of this checkout has not
-  yet run to its end.
+- The ECO's touch-up route reruns the router over the whole database and
+  stopped twice with DRT-1231 on pins far from any change before it
+  routed (runs/023); `eco/touchup_route.sh` retries at most three times.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
   input can reach, since no window decoder returns its own port.
 - `make signoff` has not been run on a clean clone: the flow, both full
-  sign-off runs and the ECO take about twelve hours together, more than one
-  session.
+  sign-off runs and the ECO with its touch-up take more than twelve hours
+  together, more than one session.
 
 ## Tools
 
@@ -154,7 +145,7 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make touchup` | the stage between `repair` and `finish`: hold repaired once more on the repaired database's own extraction, and only the changed nets routed again (from run 021) |
 | `make views`, `make eco-views`, `make views-selftest` | the hand-off views of the closed and the ECO database (GDS, netlists, LEF, slow and fast Liberty, SPEF, SDC of each mode) and their check, with failing cases |
 | `make kit` | the kit update in `build/kit`: layer RC and extraction rules with 15% more capacitance on M2 to M5, and the banned-cell list from the Liberty |
-| `make eco`, `make eco-checks` | the ECO on the closed database (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO database |
+| `make eco`, `make eco-checks` | the ECO on the closed database with its touch-up and hold stages (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO's last database (`6_eco_hold`) |
 | `make check-banned-selftest` | banned instances on the ECO database, and the cases that must fail |
 | `make updated-rc-timing UPDATED_ODB=...` | setup, hold and clock figures of a routed database on the updated extraction rules |
 | `make doc/layout.png doc/layout_eco.png` | the README's pictures of the closed and the ECO database |
@@ -173,7 +164,10 @@ clone of commit 687f038 with an empty HOME, and 22 minutes 20 seconds on a
 clean clone of commit af0ea78 (run 021's flow) with an empty HOME while the
 full sign-off of run 020 and a clock check shared the machine, and 26
 minutes 36 seconds on a clean clone of commit 429aa99 (the ECO's touch-up
-stage) with an empty HOME while the ECO's full sign-off shared the machine.
+stage) with an empty HOME while the ECO's full sign-off shared the machine,
+and 25 minutes 1 second on a clean clone of commit 975ac32 (the ECO's hold
+stage) with an empty HOME while the full sign-off of run 023 shared the
+machine.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
