@@ -292,9 +292,9 @@ landed after run 015 added C1 to C9, each with its state after run 023.
        edges (run 020), where two stacked BUFx24 clock buffers had sat
        7.7 µm beyond VDD's last strap (3.04% on run 018). Run 020 reads
        1.73% on VDD and 2.80% on VSS with no clock buffer moved, and its
-       ECO database (run 022) reads 1.73% and 2.93%.
-     - Full ``signoff run`` of runs 019, 020 and 022 (ir); runs/019, 020
-       and 022.
+       ECO database (runs 022 and 023) reads 1.73% and 2.93%.
+     - Full ``signoff run`` of runs 019, 020, 022 and 023 (ir); runs/019,
+       020, 022 and 023.
    * - C6
      - Slew at SS over 320 ps on 2 pins (run 015), 31 in run 017.
      - medium

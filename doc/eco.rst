@@ -332,8 +332,12 @@ swapped two launching registers to RVT.
      - all nine views, with the 3,327 ports of ``p2pr``; mean clock arrival
        336.7 ps at SS and 236.2 ps at FF
    * - ``signoff run signoff/p2pr_eco.toml --record``, in full
-     - running; its slack check passed: setup +7.0 ps at SS, +185.0 at TT,
-       +270.4 at FF; hold +0.4 ps at FF, +13.1 at TT, +19.8 at SS, both modes
+     - SIGNOFF PASS, 29 checks (11,570 s): setup +7.0 ps at SS, +185.0 at
+       TT, +270.4 at FF; hold +0.4 ps at FF, +13.1 at TT, +19.8 at SS, both
+       modes; worst slew 274.2 ps; register clock-pin slew 57.4 ps at TT;
+       frozen pins, pin order, outline and placement with 9,604 allowed
+       changes; static drop 1.73% on VDD and 2.93% on VSS; 116.4 mW at TT;
+       DRC, LVS, routing, gatesim and the rest passed
 
 Run 018's ECO, on run 018's closed database, was the first to run to its
 end. It read +38.4 ps of setup at SS and +2.6 ps of hold at FF

@@ -212,7 +212,7 @@ lower-left corner of the die, as in the LEF.
 
 Run 020's closed database read 1.73% of static drop on ``VDD`` and 2.80% on
 ``VSS`` against the 3% limit in its full sign-off (the Floorplan document,
-Power grid), and its ECO database (run 022) 1.73% and 2.93%. The drop of the bumps, the package and the parent's own grid is not
+Power grid), and its ECO database (runs 022 and 023) 1.73% and 2.93%. The drop of the bumps, the package and the parent's own grid is not
 included and adds to the block's.
 
 SRAMs

@@ -170,3 +170,47 @@ Checks on the hold stage's database
    * - ``eco-cells``
      - 177,579 standard cells; SLVT 0.57% (1,019 cells: the clock buffers
        and the two leaf copies), no SLVT flop
+
+Full sign-off
+-------------
+
+``signoff run signoff/p2pr_eco.toml --record`` ran in full on
+``6_eco_hold.odb`` and ``6_eco_hold.gds``, beside the ECO's checks, views
+and a CI run on a clean clone, and gave **SIGNOFF PASS**: 29 checks
+passed, with antenna, rebuilt, levels, faults and record not applicable
+(11,570 s, peak 26.1 GB).
+
+.. list-table:: Full sign-off of run 023's ECO database (updated rules)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +7.0 ps at SS, +185.0 at TT, +270.4 at FF; hold +19.8 ps at
+       SS, +13.1 at TT, +0.4 at FF, in both modes (shift: setup over 5 ns)
+   * - electrical
+     - no slew, capacitance or fanout miss; worst slew 274.2 ps at FF
+       (``clkbuf_leaf_327_clock_root/A``)
+   * - clocks
+     - register clock-pin slew 57.4 ps at TT
+       (``g_port[7].u_staging_buffer.g_row[11].value[83]``), 0 of 44,622
+       pins over 60 ps; port skew 37.0 / 38.5 / 40.3 ps at SS / TT / FF
+       against 62.5 ps
+   * - frozen
+     - pins, pin order, outline and placement unchanged but for the 9,604
+       names of ``frozen_except_final.toml``; no name on it without a change
+   * - ir
+     - 1.73% on VDD (12.1 mV, at port 0's SRAM) and 2.93% on VSS (20.5 mV,
+       at ``clkbuf_6_62_0_clock_root_regs``) against 3%
+   * - power
+     - 116.4 mW at TT on the workload, 100% of pins annotated
+   * - routing
+     - 0 opens, shorts or rule violations in 180,776 signal nets, nothing
+       above M7
+   * - drc, lvs, grid, gatesim, equiv, crossings, coverage, mutants, bench,
+       placement, macros, sdc, exceptions, constrained, corners,
+       parasitics, structure, rtl, design, size, goals, lock
+     - passed
+
+Clock insertion delay and skew, which sign-off does not measure, still
+miss (``make eco-clock`` above), and stay in the pending list.

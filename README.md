@@ -26,13 +26,12 @@ The design is **not signed off**, and release 1.0 is not marked.
   --record` gave **SIGNOFF PASS** (28 checks, runs/020).
 - ECO database (run 023: run 022's ECO of run 020's closed database, then
   its touch-up and hold stages): a full `signoff run
-  signoff/p2pr_eco.toml --record` is running on it (`6_eco_hold.odb`);
-  its slack check has passed (setup +7.0 ps at SS, hold +0.4 ps at FF),
-  and its timing reports read no slew over 320 ps and a register
-  clock-pin slew of 57.4 ps at TT. Run 022's own database had failed on
-  hold, slew and clock-pin slew (runs/022, runs/023).
+  signoff/p2pr_eco.toml --record` on `6_eco_hold.odb` gave **SIGNOFF
+  PASS** (29 checks, 11,570 s, runs/023), with zero banned instances
+  (`make check-banned-selftest`). Run 022's own database had failed on
+  hold, slew and clock-pin slew (runs/022).
 - Clock insertion delay and skew, which sign-off does not measure, miss on
-  both databases: 400.3 ps at SS against 350 ps and 109.8 ps of skew
+  both databases, so the design is not signed off: 400.3 ps at SS against 350 ps and 109.8 ps of skew
   against 80 ps on the closed database (`make check-clock`), 404.3 ps and
   111.8 ps on the ECO database (`make eco-clock`).
 - `make signoff` has not been run on a clean clone: the flow, both full
