@@ -179,8 +179,8 @@ to the tree, and puts each net's listed loads behind one BUFx6f placed at
 their centre. It then repairs hold with a 4 ps margin, legalises the new
 cells with every other cell locked, and takes up only the wires of the nets
 whose pins changed. ``eco/touchup_route.tcl`` routes those nets, fills the
-rows again and writes the final views as ``6_eco_final``, which the ECO's
-sign-off reads.
+rows again and writes its views as ``6_eco_final``, which the hold stage
+(below) reads.
 
 Run 022's sign-off also read 60.5 ps of register clock-pin slew at TT on 6
 pins, against 60 ps. All six hang on one of port 3's cloned clock gates, an
