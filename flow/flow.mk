@@ -126,7 +126,8 @@ touchup: repair
 	     env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/touchup.tcl'
 	@$(STAGE) $(FLOW_OUT)/6_touchup.key $(FLOW_OUT)/6_touchup.odb $(FLOW_OUT)/logs/6_touchup.log \
 	  -- $(FLOW_OUT)/6_touchup_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/flow/touchup_route.tcl \
-	  -- env $(FLOW_ENV) $(OPENROAD) $(PROJECT_DIR)/flow/touchup_route.tcl
+	     $(PROJECT_DIR)/flow/touchup_route.sh \
+	  -- env $(FLOW_ENV) $(PROJECT_DIR)/flow/touchup_route.sh $(OPENROAD) $(PROJECT_DIR)/flow/touchup_route.tcl
 
 finish: touchup
 	@$(STAGE) $(FLOW_OUT)/6_final.key $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/logs/6_final.log \
