@@ -339,6 +339,40 @@ staging rows behind gate copies of 17 registers (ICGx4, about 52 ps against
 44 ps for a copy of eight). The trunk from the pin to the two tree roots
 still takes 112 ps of the 350 ps.
 
+Routed, run 021's tree is the first within both clock targets. On the
+routed database's extraction its registers lay at 292.8 to 361.6 ps late at
+SS (run 020: 312.3 to 433.6 ps). After the post-route repair, which split
+one leaf, ``make check-clock`` read on the final database:
+
+.. list-table:: ``make check-clock`` on run 021's final database (midpoint of early and late), both modes
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Registers (ps)
+     - SRAM clock pins (ps)
+   * - SS
+     - 334.6
+     - 61.4
+     - 273.2 to 334.6
+     - 297.1 to 319.6
+   * - TT
+     - 270.0
+     - 53.5
+     - 216.4 to 270.0
+     - 237.3 to 258.5
+   * - FF
+     - 241.4
+     - 56.7
+     - 184.7 to 241.4
+     - 205.7 to 227.5
+
+That is 15.4 ps under the 350 ps limit at SS, where run 020 read 400.3
+ps, but 14.6 ps over the 320 ps that the first closure aims at
+(Specification, Clock). Run 022's ECO of run 020 added 4.0 ps of insertion
+and 2.0 ps of skew at SS.
+
 Repair of the routed tree
 -------------------------
 
@@ -370,7 +404,9 @@ keeps every other clock buffer's master and place.
 Open items
 ----------
 
-The insertion delay is set by the number of stages and by the wire from the
+The rest of this section describes the state before run 021, whose mended
+tree met both limits (Mended tree); the 320 ps aim of the first closure is
+still missed. The insertion delay is set by the number of stages and by the wire from the
 west pin to the die centre. The port and the repeater on that 180 µm wire
 cost about 80 ps before the root, the builder's binary H-tree then puts eight
 to ten SLVT buffers between the root and a register at about 25 ps each at

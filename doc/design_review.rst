@@ -235,10 +235,14 @@ landed after run 015 added C1 to C9, each with its state after run 023.
        020's trace found the late side in the builder's
        tree itself: a 90 to 105 ps stage behind a buffer that the SRAMs
        had pushed off its sub-region, and a single-load buffer on every
-       path. Run 021's flow mends both and delays early branches: 291.6 to
-       350.7 ps late at global route (about 334 ps on the midpoint), not
-       yet routed. The stage budget is in the Clock tree document.
-     - ``make check-clock`` on runs 015, 017, 018, 019 and 020, and ``make
+       path. Run 021's flow mends both and delays early branches. Fixed on
+       run 021's closed database: ``make check-clock`` passed with 334.6 ps
+       of insertion and 61.4 ps of skew at SS (TT 270.0 and 53.5 ps, FF
+       241.4 and 56.7 ps). Open on the ECO database until the ECO of run
+       021's database (run 024) is measured; the 320 ps aim of the first
+       closure is missed by 14.6 ps. The stage budget is in the Clock tree
+       document.
+     - ``make check-clock`` on runs 015, 017, 018, 019, 020 and 021, and ``make
        eco-clock`` on the ECO databases of runs 018, 022 and 023; runs/021; row
        ``clock_insertion`` of the pending list.
    * - C2

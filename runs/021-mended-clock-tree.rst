@@ -150,7 +150,55 @@ Run 021 to global route
 
 Run 020's latest register read 400.1 ps late at global route, 433.6 ps late
 on the first route's extraction, and 400.3 ps on the midpoint at sign-off
-(``make check-clock``, skew 109.8 ps), so run 021's routed figures are
-not yet known; on the midpoint its global route's 350.7 ps late is about
-334 ps. Its detailed route, post-route repair and full
-sign-off are the next steps.
+(``make check-clock``, skew 109.8 ps).
+
+Route, repair and finish
+------------------------
+
+The stages from the detailed route on were built with ``make finish`` at
+eight threads in the main checkout at commit ``fdbf928``, whose stages up to
+the touch-up have the same inputs as ``1d601db``, so the global route of the
+separate checkout was kept. A first detailed route, started in the session
+before, was stopped by the session's end in its post-processing and was
+run again whole.
+
+.. list-table:: Run 021 from the detailed route to the final database
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - detailed route
+     - 0 markers, 5,275 s, peak 29.1 GB
+   * - routed database on its extraction (repair stage's first report)
+     - setup +53.0 ps at SS, hold -11.5 ps at FF; registers 292.8 to 361.6
+       ps late at SS, mean 326.6 ps; register clock-pin slew up to 82.8 ps
+       at SS, 201 pins over 72 ps
+   * - ``make check-clock``'s script on the routed database (run by hand on
+       ``6_route.odb``)
+     - insertion 334.7 ps and skew 62.2 ps at SS, 270.0 and 54.3 ps at TT,
+       241.1 and 56.3 ps at FF
+   * - post-route repair
+     - 1 leaf split (a BUFx16f leaf of 30 registers, 58.9 ps at SS); 141
+       slew buffers on 126 nets and 3 cells resized; 1,212 hold buffers for
+       1,099 endpoints; hold +8.0 ps at FF on estimates
+   * - repair route, every net from its guide
+     - 0 markers, 4,676 s, peak 29.1 GB
+   * - touch-up on the repaired database's extraction
+     - no hold miss (+6.1 ps at FF); no cell changed, nothing to route
+   * - final database
+     - setup +54.3 ps at SS, hold +6.1 ps at FF (the flow's two-corner
+       session); 42,742 µm² of cells, 53%
+   * - ``make check-clock`` on the final database
+     - **passed**: insertion 334.6 ps and skew 61.4 ps at SS, 270.0 and
+       53.5 ps at TT, 241.4 and 56.7 ps at FF, the same in both modes;
+       registers 273.2 to 334.6 ps and SRAM clock pins 297.1 to 319.6 ps at
+       SS (612 s)
+
+This is the first routed database within the clock targets: 15.4 ps under
+the 350 ps insertion limit and 18.6 ps under the 80 ps skew limit at SS,
+against 400.3 ps and 109.8 ps for run 020. The plan's aim for the first
+closure, 320 ps and 70 ps so that the kit update's added capacitance keeps
+both (Specification, Clock), is met for skew and missed by 14.6 ps for
+insertion; run 022's ECO of run 020 added 4.0 ps of insertion and 2.0 ps of
+skew at SS. The full sign-off of run 021's database and its ECO (run 024)
+follow.

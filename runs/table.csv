@@ -46,3 +46,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022-eco-of-run-020,eco touch-up,,,,,,,9 nets' slow loads (144 pins over 272 ps) behind BUFx6f; 3 hold buffers (+4.2 ps at FF on estimates); 24 nets to route; route stopped out of memory under a 22 GB cap beside the full sign-off
 023-eco-touch-up,eco touch-up,7.0,0,-1.3,0,0,43147,touch-up of run 022's ECO database: 9 nets' slow loads behind BUFx6f; 2 buffer leaves split; 17 ICGx2 to ICGx4; 40 hold buffers; 151 nets routed again on the third attempt (DRT-1231 on two SE pins far from any change); hold -1.3 ps at FF below a branch that a leaf split made later
 023-eco-touch-up,eco hold stage,7.0,0,0.4,0,0,43147,2 launching registers SDFHx1 LVT to RVT with no wire changed; flow's two-corner session on a new extraction; 177579 standard cells; SLVT 0.57%; scan shift passed; insertion SS 404.3 TT 335.2 FF 302.6 ps; skew 111.8 103.5 102.6 ps
+021-mended-clock-tree,route,53.0,0,-11.5,,0,,detailed route 5275 s with 0 markers; on its extraction registers 292.8 to 361.6 ps late at SS and 201 register clock pins over 72 ps at SS; clock script on 6_route: insertion 334.7 ps skew 62.2 ps at SS
+021-mended-clock-tree,finish,54.3,0,6.1,,0,42742,repair: 1 leaf split; 141 slew and 1212 hold buffers; every net routed again with 0 markers; touch-up found no hold miss; check-clock passed: insertion SS 334.6 TT 270.0 FF 241.4 ps; skew 61.4 53.5 56.7 ps

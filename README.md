@@ -41,10 +41,13 @@ The design is **not signed off**, and release 1.0 is not marked.
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
 buffer that the SRAMs had pushed off its sub-region, and a single-load
-buffer on every path (Clock tree document, Mended tree). At global route
-its registers lie at 291.6 to 350.7 ps late at SS, against 309.7 to 400.1
-ps for run 020, which is about 334 ps on the midpoint that the clock check
-takes. Run 021 is built to global route only.
+buffer on every path (Clock tree document, Mended tree). Run 021 is routed
+and finished (setup +54.3 ps at SS and hold +6.1 ps at FF in the flow's
+two-corner session), and `make check-clock` passes on its final database:
+334.6 ps of insertion and 61.4 ps of skew at SS, 270.0 and 53.5 ps at TT,
+241.4 and 56.7 ps at FF (runs/021). Its full sign-off and its ECO (run 024)
+are not yet judged, so the figures of the table below are still run 020's
+and run 023's.
 
 ### RTL freeze
 
@@ -96,17 +99,19 @@ ps, skew 83.6 ps at SS) and run 015 the best setup in sign-off (+84.2 ps).
 
 The open items (the clock's figures stand in `signoff/pending`):
 
-- Clock insertion delay and skew on both databases, after five routed
-  attempts: the builder's own settings (runs 010 and 013), a tree built for
-  M7's RC on M5 to M7 (runs 014 and 015), a tree built by script from the
-  pin (run 017, at the tree stage), and clock gates cloned down to clusters
-  of their registers (routed in runs 018 to 020, and taken through the ECO
-  in runs 022 and 023). Run 021's mended tree is
-  the sixth; it reads about 334 ps on the midpoint at global route and is
-  not yet routed (Clock tree document, Mended tree).
+- Clock insertion delay and skew on the ECO database of run 023, whose
+  closed database is run 020's, after five routed attempts had missed: the
+  builder's own settings (runs 010 and 013), a tree built for M7's RC on M5
+  to M7 (runs 014 and 015), a tree built by script from the pin (run 017,
+  at the tree stage), and clock gates cloned down to clusters of their
+  registers (routed in runs 018 to 020, and taken through the ECO in runs
+  022 and 023). Run 021's mended tree, the sixth, passes on its closed
+  database (334.6 ps, 61.4 ps); its ECO is not yet measured.
 - The ECO's touch-up route reruns the router over the whole database and
   stopped twice with DRT-1231 on pins far from any change before it
-  routed (runs/023); `eco/touchup_route.sh` retries at most three times.
+  routed (runs/023); `eco/touchup_route.sh` retries at most three times,
+  and the flow's touch-up route (`flow/touchup_route.sh`) does the same
+  from commit fdbf928.
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
