@@ -200,5 +200,53 @@ against 400.3 ps and 109.8 ps for run 020. The plan's aim for the first
 closure, 320 ps and 70 ps so that the kit update's added capacitance keeps
 both (Specification, Clock), is met for skew and missed by 14.6 ps for
 insertion; run 022's ECO of run 020 added 4.0 ps of insertion and 2.0 ps of
-skew at SS. The full sign-off of run 021's database and its ECO (run 024)
-follow.
+skew at SS.
+
+Sign-off and project checks
+---------------------------
+
+With ``build/flow`` pointing at run 021's folder, the full ``signoff run
+signoff/p2pr.toml --record`` gave **SIGNOFF PASS** with 28 checks in 7,185
+s (peak 23.0 GB), beside the project checks at four threads:
+
+.. list-table:: Run 021's closed database
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - setup (``full``)
+     - +54.0 ps at SS, +213.7 at TT, +293.7 at FF, from ``host1_ready``
+   * - hold (``full``), both modes
+     - +5.8 ps at FF (from ``ingress6_valid``), +13.3 at TT, +22.1 at SS
+   * - slew (``full``)
+     - no miss; worst 282.1 ps at FF on a clock gate copy's SE pin
+   * - register clock-pin slew at TT (``full``)
+     - 55.2 ps, no pin over 60 ps
+   * - port skew at SS (``full``)
+     - 30.0 ps against 62.5 ps, mean register arrival 304 ps
+   * - static drop (``full``)
+     - 1.73% on VDD (12.1 mV), 1.78% on VSS (12.5 mV); 114.4 mW
+   * - DRC, LVS, routing, placement, gate-level bench (``full``)
+     - passed
+   * - ``make check-clock-selftest``
+     - passed as above, and its two cases fail as they must
+   * - ``make check-cells-selftest``
+     - SLVT 0.77% (1,343 cells, all clock buffers), no SLVT flop; 174,516
+       standard cells besides tap, fill and decap; its cases fail as they
+       must
+   * - ``make scan-shift-selftest``
+     - all 16 chains (2,788 or 2,789 flops) shift in order through the
+       final netlist; its three cases fail as they must
+   * - ``make check-port-reference-selftest``
+     - passed, and the bare-clock case fails as it must
+   * - ``make check-floorplan-selftest``
+     - 6 checks passed on the placed database, and its cases fail as they
+       must
+   * - ``make views`` (``VIEWS_OUT=build/views-021``)
+     - all 9 views with the 3,327 ports (762 s); mean register arrival
+       304.0 ps at SS and 213.0 ps at FF in the functional mode
+
+Run 021 is therefore the closed database. The ECO on it (run 024) was
+started once the sign-off had passed; a first start beside the sign-off
+was stopped by a memory guard when free memory fell under 3 GB, after its
+extraction and ECO stage had been kept.

@@ -48,3 +48,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023-eco-touch-up,eco hold stage,7.0,0,0.4,0,0,43147,2 launching registers SDFHx1 LVT to RVT with no wire changed; flow's two-corner session on a new extraction; 177579 standard cells; SLVT 0.57%; scan shift passed; insertion SS 404.3 TT 335.2 FF 302.6 ps; skew 111.8 103.5 102.6 ps
 021-mended-clock-tree,route,53.0,0,-11.5,,0,,detailed route 5275 s with 0 markers; on its extraction registers 292.8 to 361.6 ps late at SS and 201 register clock pins over 72 ps at SS; clock script on 6_route: insertion 334.7 ps skew 62.2 ps at SS
 021-mended-clock-tree,finish,54.3,0,6.1,,0,42742,repair: 1 leaf split; 141 slew and 1212 hold buffers; every net routed again with 0 markers; touch-up found no hold miss; check-clock passed: insertion SS 334.6 TT 270.0 FF 241.4 ps; skew 61.4 53.5 56.7 ps
+021-mended-clock-tree,sign-off,54.0,0,5.8,,0,,full run 7185 s: SIGNOFF PASS with 28 checks; clock-pin slew 55.2 ps at TT; worst slew 282.1 ps at FF; VDD 1.73% and VSS 1.78%; 114.4 mW; SLVT 0.77%; scan shift passed

@@ -12,7 +12,7 @@ with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 ![ECO database of run 023](doc/layout_eco.png)
 
 The picture is the ECO database of run 023, the kit update taken on run
-020's closed database (`doc/layout.png` shows the closed database): the
+020's closed database (`doc/layout.png` shows run 021's closed database): the
 eight SRAMs of the destination queues, ports 0 to 3 along the south edge
 and 4 to 7 along the north edge, the crossbar band between them, the host
 streams on the east edge, and configuration, clock and scan on the west
@@ -22,32 +22,26 @@ edge.
 
 The design is **not signed off**, and release 1.0 is not marked.
 
-- Closed database (run 020): a full `signoff run signoff/p2pr.toml
-  --record` gave **SIGNOFF PASS** (28 checks, runs/020).
-- ECO database (run 023: run 022's ECO of run 020's closed database, then
-  its touch-up and hold stages): a full `signoff run
-  signoff/p2pr_eco.toml --record` on `6_eco_hold.odb` gave **SIGNOFF
-  PASS** (29 checks, 11,570 s, runs/023), with zero banned instances
-  (`make check-banned-selftest`). Run 022's own database had failed on
-  hold, slew and clock-pin slew (runs/022).
-- Clock insertion delay and skew, which sign-off does not measure, miss on
-  both databases, so the design is not signed off: 400.3 ps at SS against 350 ps and 109.8 ps of skew
-  against 80 ps on the closed database (`make check-clock`), 404.3 ps and
-  111.8 ps on the ECO database (`make eco-clock`).
+- Closed database (run 021, the mended clock tree): a full `signoff run
+  signoff/p2pr.toml --record` gave **SIGNOFF PASS** (28 checks, 7,185 s,
+  runs/021), and `make check-clock` passes for the first time: 334.6 ps
+  of insertion and 61.4 ps of skew at SS against 350 and 80 ps.
+- ECO database: the ECO of run 021's database (run 024) is not yet built
+  and judged. The last judged ECO database is run 023's (run 022's ECO of
+  run 020's closed database, then its touch-up and hold stages): a full
+  `signoff run signoff/p2pr_eco.toml --record` on its `6_eco_hold.odb`
+  gave **SIGNOFF PASS** (29 checks, 11,570 s, runs/023), with zero banned
+  instances (`make check-banned-selftest`), but its clock misses (404.3 ps
+  and 111.8 ps at SS, `make eco-clock`), since the ECO keeps run 020's
+  tree. That is why the design is not signed off.
 - `make signoff` has not been run on a clean clone: the flow, both full
-  sign-off runs and the ECO with its touch-up take more than twelve hours
-  together, more than one session.
+  sign-off runs and the ECO with its touch-up take about fourteen hours
+  in one run, more than one session.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
 buffer that the SRAMs had pushed off its sub-region, and a single-load
-buffer on every path (Clock tree document, Mended tree). Run 021 is routed
-and finished (setup +54.3 ps at SS and hold +6.1 ps at FF in the flow's
-two-corner session), and `make check-clock` passes on its final database:
-334.6 ps of insertion and 61.4 ps of skew at SS, 270.0 and 53.5 ps at TT,
-241.4 and 56.7 ps at FF (runs/021). Its full sign-off and its ECO (run 024)
-are not yet judged, so the figures of the table below are still run 020's
-and run 023's.
+buffer on every path (Clock tree document, Mended tree).
 
 ### RTL freeze
 
@@ -59,40 +53,44 @@ a review finding or a failing test.
 
 ### Targets
 
-The closed database's figures are run 020's, from the flow at commit
-687f038 and its full `signoff run` (`full`, SIGNOFF PASS). The ECO
-database's are run 023's: run 022's ECO at commit 5cc3ddb on run 020's
-closed database, then the touch-up at commit 3cf3b0b and the hold stage at
-commit 975ac32, timed on the kit update's extraction rules, with its full
-`signoff run signoff/p2pr_eco.toml` (`full`). `--only`
+The closed database's figures are run 021's, from the flow at commit
+fdbf928 (its stages up to global route built at commit 1d601db, whose
+inputs are the same) and its full `signoff run` (`full`, SIGNOFF PASS).
+The ECO database's are run 023's, whose closed database is run 020's, not
+run 021's: run 022's ECO at commit 5cc3ddb on run 020's closed database,
+then the touch-up at commit 3cf3b0b and the hold stage at commit 975ac32,
+timed on the kit update's extraction rules, with its full `signoff run
+signoff/p2pr_eco.toml` (`full`). `--only`
 marks a figure from `signoff run --only`; the others come from the
 project's scripts or the bench.
 
-| Target | Limit | Closed database, run 020 | ECO database, run 023 |
+| Target | Limit | Closed database, run 021 | ECO database, run 023 (of run 020) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +42.9 ps (`full`) | +7.0 ps, +185.0 at TT, +270.4 at FF (`full`, updated rules) |
-| hold | not negative | +1.2 ps at FF, +14.6 at TT, +23.5 at SS, both modes (`full`) | +0.4 ps at FF, +13.1 at TT, +19.8 at SS, both modes (`full`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 305.4 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 274.2 ps at FF on a clock buffer's input, 272.2 ps at SS on a clock gate's SE pin (`full`) |
-| clock-pin slew | 60 ps at TT | 55.6 ps at TT, no pin over 60 ps (`full`) | 57.4 ps at TT, no pin over 60 ps (`full`) |
-| clock insertion delay | 350 ps at every corner | 400.3 ps at SS, 332.2 at TT, 300.1 at FF, SRAM clock pins included | 404.3 ps at SS, 335.2 at TT, 302.6 at FF |
-| clock skew | 80 ps at every corner | 109.8 ps at SS, 101.9 at TT, 101.2 at FF | 111.8 ps at SS, 103.5 at TT, 102.6 at FF |
+| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +54.0 ps, +213.7 at TT, +293.7 at FF (`full`) | +7.0 ps, +185.0 at TT, +270.4 at FF (`full`, updated rules) |
+| hold | not negative | +5.8 ps at FF, +13.3 at TT, +22.1 at SS, both modes (`full`) | +0.4 ps at FF, +13.1 at TT, +19.8 at SS, both modes (`full`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 282.1 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 274.2 ps at FF on a clock buffer's input, 272.2 ps at SS on a clock gate's SE pin (`full`) |
+| clock-pin slew | 60 ps at TT | 55.2 ps at TT, no pin over 60 ps (`full`) | 57.4 ps at TT, no pin over 60 ps (`full`) |
+| clock insertion delay | 350 ps at every corner | 334.6 ps at SS, 270.0 at TT, 241.4 at FF, SRAM clock pins included (`make check-clock`) | 404.3 ps at SS, 335.2 at TT, 302.6 at FF |
+| clock skew | 80 ps at every corner | 61.4 ps at SS, 53.5 at TT, 56.7 at FF | 111.8 ps at SS, 103.5 at TT, 102.6 at FF |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | all 44,622 flops shift in order through the ECO netlist, against the closed database's chain list |
 | gate-level workload | every bench run on the final netlist | passed (`full`) | passed, 24 items (`full`) |
-| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis; 176,816 standard cells routed besides tap, fill and decap, with 16,344 hold buffers | 177,579 standard cells besides tap, fill and decap: 763 added (331 slew and 378 hold buffers, 9 load-split buffers, 2 clock leaf copies, 43 gates split into two) |
-| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,896 µm² of cells, 53% | unchanged; 43,147 µm², 53% |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (run 018's synthesis, as run 020's); 174,516 standard cells routed besides tap, fill and decap | 177,579 standard cells besides tap, fill and decap: 763 added (331 slew and 378 hold buffers, 9 load-split buffers, 2 clock leaf copies, 43 gates split into two) |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,742 µm² of cells, 53% | unchanged; 43,147 µm², 53% |
 | pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | frozen pins, pin order, outline and placement pass (`full`), with the ECO's except list: 9,549 cells that it widened and moved, 12 clock gates that the touch-up made larger and moved, and the 43 split gates |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) |
-| SLVT share | at most 35% of instances | 0.58% (1,017 cells, clock buffers); no SLVT flop | 0.57% (1,019 cells, the clock buffers and two leaf copies); no SLVT flop |
-| banned cells of the kit update | none on the ECO database | not counted on run 020 | none (`make check-banned-selftest`); 13,142 INVx1 swapped and 43 AOI221x1 split |
-| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 2.80% on VSS (19.6 mV) (`full`) | 1.73% on VDD (12.1 mV), 2.93% on VSS (20.5 mV) (`full`) |
+| SLVT share | at most 35% of instances | 0.77% (1,343 cells, clock buffers); no SLVT flop | 0.57% (1,019 cells, the clock buffers and two leaf copies); no SLVT flop |
+| banned cells of the kit update | none on the ECO database | not counted on the closed database | none (`make check-banned-selftest`); 13,142 INVx1 swapped and 43 AOI221x1 split |
+| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 1.78% on VSS (12.5 mV) (`full`) | 1.73% on VDD (12.1 mV), 2.93% on VSS (20.5 mV) (`full`) |
 | DRC | the kit's deck, no class beyond a stock block's | passed (`full`) | passed (`full`) |
 | LVS | every pin and port on its net | passed (`full`) | passed (`full`) |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
 | flush ack to released host beat | at most 5 cycles | 4 (bench `test=release`) | same RTL |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 020 `full`, and CI) | same RTL; passed (`full`) |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 020 `full`, and CI) | same RTL; passed (`full`) |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 021 `full`, and CI) | same RTL; passed (`full`) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 021 `full`, and CI) | same RTL; passed (`full`) |
 
-Earlier figures stand in the run table (`runs/table.csv`): run 019 had
+Earlier figures stand in the run table (`runs/table.csv`): run 020, the
+closed database of runs 022 and 023, passed sign-off too (setup +42.9 ps,
+hold +1.2 ps at FF) but missed the clock (400.3 ps, skew 109.8 ps); run 019 had
 the same tree, repaired after the route with a clock buffer moved (hold
 -7.3 ps at FF on 3 endpoints), run 017 the builder's tree (insertion 408.1
 ps, skew 83.6 ps at SS) and run 015 the best setup in sign-off (+84.2 ps).
