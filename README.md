@@ -169,6 +169,8 @@ minutes 36 seconds on a clean clone of commit 429aa99 (the ECO's touch-up
 stage) with an empty HOME while the ECO's full sign-off shared the machine,
 and 25 minutes 1 second on a clean clone of commit 975ac32 (the ECO's hold
 stage) with an empty HOME while the full sign-off of run 023 shared the
+machine, and 18 minutes 22 seconds on a clean clone of commit 791e88f (run
+021's sign-off) with an empty HOME while run 024's ECO route shared the
 machine.
 
 `build/` is a scratch folder and may be a link to a cache outside the
