@@ -342,7 +342,10 @@ landed after run 015 added C1 to C9, each with its state after run 023.
        to +7.2 ps at SS in the full sign-off, with 331 slew and 338 hold
        buffers; its database reads 404.3 ps of insertion and 111.8 ps of
        skew at SS. Run 023's touch-up and hold stages leave +7.0 ps at SS
-       and the same insertion and skew.
+       and the same insertion and skew. Run 021's closed database on the
+       updated rules reads setup +1.0 ps at SS, hold +6.1 ps at FF, 342.6
+       ps of insertion and 65.5 ps of skew at SS, and 8 register clock pins
+       over 60 ps at TT (worst 60.7 ps), ahead of its ECO (run 024).
      - ECO steps of runs 018, 022 and 023, ``make eco-clock``, ``make
-       updated-rc-timing`` on run 020, and the full sign-off of runs 022
+       updated-rc-timing`` on runs 020 and 021, and the full sign-off of runs 022
        and 023.

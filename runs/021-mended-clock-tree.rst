@@ -246,6 +246,13 @@ s (peak 23.0 GB), beside the project checks at four threads:
      - all 9 views with the 3,327 ports (762 s); mean register arrival
        304.0 ps at SS and 213.0 ps at FF in the functional mode
 
+On the kit update's extraction rules (``make updated-rc-timing`` on run
+021's final database, before any ECO change), setup read +1.0 ps at SS and
+hold +6.1 ps at FF, the clock 342.6 ps of insertion and 65.5 ps of skew at
+SS (276.2 and 56.5 ps at TT, 245.5 and 57.9 ps at FF), and 8 register
+clock pins read over 60 ps at TT (worst 60.7 ps): within both clock limits,
+with 7.4 ps of insertion to spare for what the ECO adds.
+
 Run 021 is therefore the closed database. The ECO on it (run 024) was
 started once the sign-off had passed; a first start beside the sign-off
 was stopped by a memory guard when free memory fell under 3 GB, after its
