@@ -26,8 +26,10 @@ The design is **not signed off**, and release 1.0 is not marked.
   signoff/p2pr.toml --record` gave **SIGNOFF PASS** (28 checks, 7,185 s,
   runs/021), and `make check-clock` passes for the first time: 334.6 ps
   of insertion and 61.4 ps of skew at SS against 350 and 80 ps.
-- ECO database: the ECO of run 021's database (run 024) is not yet built
-  and judged. The last judged ECO database is run 023's (run 022's ECO of
+- ECO database: the ECO of run 021's database (run 024) is routed with 0
+  markers, and `make eco-clock` reads 341.2 ps of insertion and 64.7 ps of
+  skew at SS on its routed database before the touch-up (runs/024); its
+  touch-up route, hold stage and sign-off are not yet run. The last judged ECO database is run 023's (run 022's ECO of
   run 020's closed database, then its touch-up and hold stages): a full
   `signoff run signoff/p2pr_eco.toml --record` on its `6_eco_hold.odb`
   gave **SIGNOFF PASS** (29 checks, 11,570 s, runs/023), with zero banned
