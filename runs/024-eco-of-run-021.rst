@@ -7,8 +7,8 @@ since) on run 021's closed database, at eight threads, with
 ECO stage were first built beside run 021's full sign-off, whose memory
 guard then stopped its route when free memory fell under 3 GB; they were
 kept, and the route ran once the sign-off had passed. This record holds
-what was built before the session ended; the touch-up route, the hold stage
-and the ECO's sign-off are not yet run.
+what was built in the session; the ECO's project checks other than the
+banned cells, its views and its full sign-off are not yet run.
 
 .. list-table:: Run 024 so far
    :header-rows: 1
@@ -34,9 +34,18 @@ and the ECO's sign-off are not yet run.
      - 8 nets' slow loads (209 pins over 272 ps) behind new buffers; 1 leaf
        split; 22 clock gates ICGx2 to ICGx4; 11 hold buffers; 42 cells new,
        resized or moved; 108 nets to route again
-   * - touch-up route, hold stage, ``eco-checks``, ``eco-views``, full
-       ``signoff run signoff/p2pr_eco.toml``
-     - not yet run to the end
+   * - touch-up route
+     - passed on its first attempt (no DRT-1231): 108 nets routed again, 0
+       markers, 2,287 s with fill, GDS and extraction; setup +10.5 ps at SS,
+       hold +4.1 ps at FF
+   * - hold stage
+     - no hold miss under 2 ps at FF, 0 registers swapped (417 s);
+       ``6_eco_hold``: setup +10.5 ps at SS, hold +4.1 ps at FF
+   * - ``make check-banned`` on ``6_eco_hold``
+     - 3 of 3 classes clear
+   * - ``eco-checks`` besides the banned cells, ``eco-views``, full ``signoff
+       run signoff/p2pr_eco.toml``
+     - not yet run
 
 The ECO adds 6.6 ps of insertion and 3.3 ps of skew at SS to run 021's
 closed database (334.6 and 61.4 ps), where run 022 added 4.0 and 2.0 ps to

@@ -51,3 +51,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021-mended-clock-tree,sign-off,54.0,0,5.8,,0,,full run 7185 s: SIGNOFF PASS with 28 checks; clock-pin slew 55.2 ps at TT; worst slew 282.1 ps at FF; VDD 1.73% and VSS 1.78%; 114.4 mW; SLVT 0.77%; scan shift passed
 021-mended-clock-tree,updated rules,1.0,0,6.1,,,,make updated-rc-timing on 6_final before the ECO: insertion SS 342.6 TT 276.2 FF 245.5 ps; skew 65.5 56.5 57.9 ps; 8 register clock pins over 60 ps at TT (worst 60.7 ps)
 024-eco-of-run-021,eco,10.3,0,0.6,0,0,,kit update on run 021: 13142 INVx1 swapped and 43 AOI221 split; 366 slew and 37 hold buffers; every net routed again in 5652 s with 0 markers; eco-clock on 6_eco: insertion SS 341.2 TT 275.1 FF 245.2 ps; skew 64.7 55.8 57.8 ps; touch-up route not yet run to the end
+024-eco-of-run-021,eco touch-up and hold,10.5,0,4.1,0,0,,touch-up: 8 load splits; 1 leaf split; 22 ICGx2 to ICGx4; 11 hold buffers; 108 nets routed again on the first attempt with 0 markers; hold stage swapped none; check-banned: 3 of 3 classes clear
