@@ -43,6 +43,10 @@ banned cells, its views and its full sign-off are not yet run.
        ``6_eco_hold``: setup +10.5 ps at SS, hold +4.1 ps at FF
    * - ``make check-banned`` on ``6_eco_hold``
      - 3 of 3 classes clear
+   * - ``make eco-clock`` on ``6_eco_hold``
+     - insertion 341.2 ps and skew 64.7 ps at SS, 275.1 and 55.8 ps at TT,
+       245.1 and 57.7 ps at FF; SS, TT and FF in the functional mode and SS
+       and TT in shift read within both limits before the session ended
    * - ``eco-checks`` besides the banned cells, ``eco-views``, full ``signoff
        run signoff/p2pr_eco.toml``
      - not yet run
