@@ -209,6 +209,28 @@ times: the pins that stopped an attempt are listed in
 of every signal net on their cells and routes them from their guides. Any
 other failure ends the stage.
 
+Slew pass
+---------
+
+The touch-up's route changes the wires that the touch-up judged. In run
+024 it took up the wire of a ``scan_en`` net in port 2's staging buffer,
+whose clock gates the touch-up had made larger and moved, and routed it
+again: 89 loads behind a BUFx24 at (229, 79) um, which read 220.6 ps at
+their worst on the routed ECO database and 334.4 ps at FF after the
+touch-up route, though the wire had gained only 2.2 fF (33.9 to 36.2 fF)
+and the driver put out 57.4 ps. Sign-off failed on 14 of its pins at FF,
+7 at TT and 3 at SS (runs/024). ``eco/slew_pass.tcl`` (from run 024)
+applies the touch-up's rule once more, to ``6_eco_final`` and its own
+extraction: every input pin over 85% of the 320 ps limit at either corner
+(``reports/6_eco_slew_before.rpt``), the clock tree's pins left out, goes
+with the other listed loads of its net behind one BUFx6f at their centre.
+Only the new buffers are legalised, every cell already placed is locked,
+and the stage stops with an error if one of them moves, so the touch-up's
+except list stands. Only the nets whose pins changed lose their wires and
+are routed again; the rows are filled again, the views written as
+``6_eco_slew``, and the pins over the limit itself on the new extraction
+are counted (``reports/6_eco_slew_after.rpt``).
+
 Hold stage
 ----------
 
@@ -217,7 +239,7 @@ estimated: in run 023 a leaf split added a second buffer on a parent clock
 net, the branch below it was clocked later, and two paths captured there
 read -1.3 ps and -0.8 ps of hold at FF after the route, against +4.1 ps on
 the estimates (runs/023). ``eco/hold_vt.tcl`` mends such last misses
-without a route. It reads ``6_eco_final.odb`` and its extraction, and for
+without a route. It reads ``6_eco_slew.odb`` and its extraction, and for
 each path under 2 ps of hold at FF swaps the launching register to its RVT
 twin, which has the same size and pins and differs only in the implant,
 so that every wire stays. A swap is kept only if every setup path from
@@ -262,7 +284,7 @@ Running
 
    make finish
    make kit
-   make eco THREADS=4
+   make eco THREADS=8
    make eco-checks
    signoff run signoff/p2pr_eco.toml
 

@@ -36,8 +36,12 @@ eco: kit
 	  -- $(ECO_OUT)/6_eco_touchup_groute.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl \
 	     $(PROJECT_DIR)/eco/touchup_route.tcl $(PROJECT_DIR)/eco/touchup_route.sh $(PROJECT_DIR)/flow/stream_gds.py \
 	  -- env $(ECO_ENV) $(PROJECT_DIR)/eco/touchup_route.sh $(ECO_OPENROAD) $(PROJECT_DIR)/eco/touchup_route.tcl
+	@$(STAGE) $(ECO_OUT)/6_eco_slew.key $(ECO_OUT)/6_eco_slew.odb $(ECO_OUT)/logs/6_eco_slew.log \
+	  -- $(ECO_OUT)/6_eco_final.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/eco/slew_pass.tcl \
+	     $(PROJECT_DIR)/flow/stream_gds.py \
+	  -- env $(ECO_ENV) $(ECO_OPENROAD) $(PROJECT_DIR)/eco/slew_pass.tcl
 	@$(STAGE) $(ECO_OUT)/6_eco_hold.key $(ECO_OUT)/6_eco_hold.odb $(ECO_OUT)/logs/6_eco_hold.log \
-	  -- $(ECO_OUT)/6_eco_final.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/eco/hold_vt.tcl \
+	  -- $(ECO_OUT)/6_eco_slew.key $(TCL_COMMON) $(PROJECT_DIR)/flow/corners.tcl $(PROJECT_DIR)/eco/hold_vt.tcl \
 	     $(PROJECT_DIR)/flow/stream_gds.py \
 	  -- env $(ECO_ENV) $(ECO_OPENROAD) $(PROJECT_DIR)/eco/hold_vt.tcl
 

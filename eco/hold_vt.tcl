@@ -3,16 +3,17 @@ set ::clock_tree_built 1
 set kit_dir $::env(KIT_DIR)
 set eco_out $::env(ECO_OUT)
 
-# Last hold misses of the routed, touched-up ECO database, mended by the launch register's Vt alone
+# Last hold misses of the routed, touched-up ECO database after its slew pass, mended by the launch register's Vt
+# alone
 # Run 023's touch-up left hold at FF at -1.3 ps and -0.8 ps on two registers of port 3's destination queue, captured
 # below a clock branch that one of its leaf splits had made later. A register of the kit's LVT flavour and its RVT
 # twin share one layout but for the implant, so swapping the launching register to RVT slows its clock-to-output
 # and changes no wire: the routed database needs no new route, only new views. Each swap is kept only if every
 # setup path from that register at SS keeps the floor below; hold is read on the database's own extraction.
-read_db $eco_out/6_eco_final.odb
+read_db $eco_out/6_eco_slew.odb
 source $kit_dir/setRC.tcl
 foreach corner {slow fast} {
-    read_spef -corner $corner $eco_out/6_eco_final.spef
+    read_spef -corner $corner $eco_out/6_eco_slew.spef
 }
 set ::scan_en_free 1
 read_sdc $project_dir/constraints/p2pr.sdc

@@ -149,7 +149,7 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make touchup` | the stage between `repair` and `finish`: hold repaired once more on the repaired database's own extraction, and only the changed nets routed again (from run 021) |
 | `make views`, `make eco-views`, `make views-selftest` | the hand-off views of the closed and the ECO database (GDS, netlists, LEF, slow and fast Liberty, SPEF, SDC of each mode) and their check, with failing cases |
 | `make kit` | the kit update in `build/kit`: layer RC and extraction rules with 15% more capacitance on M2 to M5, and the banned-cell list from the Liberty |
-| `make eco`, `make eco-checks` | the ECO on the closed database with its touch-up and hold stages (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO's last database (`6_eco_hold`) |
+| `make eco`, `make eco-checks` | the ECO on the closed database with its touch-up, slew pass and hold stages (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO's last database (`6_eco_hold`) |
 | `make check-banned-selftest` | banned instances on the ECO database, and the cases that must fail |
 | `make updated-rc-timing UPDATED_ODB=...` | setup, hold and clock figures of a routed database on the updated extraction rules |
 | `make doc/layout.png doc/layout_eco.png` | the README's pictures of the closed and the ECO database |
