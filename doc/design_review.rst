@@ -6,7 +6,7 @@ concrete cases through it. Each finding below changed the plan or was answered
 by it, and names the test or run that covers it. A second round on the plan
 added S1 to S4, and a third, on the clock, DFT and sizing changes after the
 first full pass (runs 013 and 015), added T1 to T6. A review of what had
-landed after run 015 added C1 to C9, each with its state after run 023.
+landed after run 015 added C1 to C9, each with its state after run 024.
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +238,14 @@ landed after run 015 added C1 to C9, each with its state after run 023.
        path. Run 021's flow mends both and delays early branches. Fixed on
        run 021's closed database: ``make check-clock`` passed with 334.6 ps
        of insertion and 61.4 ps of skew at SS (TT 270.0 and 53.5 ps, FF
-       241.4 and 56.7 ps). Open on the ECO database until the ECO of run
-       021's database (run 024) is measured; the 320 ps aim of the first
-       closure is missed by 14.6 ps. The stage budget is in the Clock tree
-       document.
+       241.4 and 56.7 ps). Fixed on the ECO database too: the ECO of run
+       021's database (run 024) reads 341.2 ps and 64.7 ps at SS (TT 275.1
+       and 55.8 ps, FF 245.1 and 57.7 ps) with ``make eco-clock``. The 320
+       ps aim of the first closure is missed by 14.6 ps. The stage budget
+       is in the Clock tree document.
      - ``make check-clock`` on runs 015, 017, 018, 019, 020 and 021, and ``make
-       eco-clock`` on the ECO databases of runs 018, 022 and 023; runs/021; row
-       ``clock_insertion`` of the pending list.
+       eco-clock`` on the ECO databases of runs 018, 022, 023 and 024;
+       runs/021 and 024.
    * - C2
      - Clock-pin slew at TT 104.5 ps on 208 register pins (run 015), leaf
        nets of the staging rows' gated clocks.
@@ -311,9 +312,13 @@ landed after run 015 added C1 to C9, each with its state after run 023.
        wire's and ``repair_design`` does not see it. The ECO's touch-up
        splits loads over 85% of the limit off behind a buffer at their
        centre; run 023's database reads no pin over 320 ps (worst 274.2
-       ps at FF).
+       ps at FF). Run 024's first ECO sign-off missed on 14 SE pins of one
+       ``scan_en`` net at FF (334.4 ps), which the touch-up had judged at
+       220.6 ps and its route had routed again; the ECO's slew pass applies
+       the touch-up's rule to the touch-up's own extraction, and run 024's
+       database reads no pin over 320 ps (worst 271.7 ps at SS).
      - ``signoff run --only electrical`` on run 018, the full run on runs
-       019, 020, 022 and 023.
+       019, 020, 022, 023 and 024.
    * - C7
      - The planned size of about 50,000 instances against 141,000 measured.
      - low
@@ -345,7 +350,10 @@ landed after run 015 added C1 to C9, each with its state after run 023.
        and the same insertion and skew. Run 021's closed database on the
        updated rules reads setup +1.0 ps at SS, hold +6.1 ps at FF, 342.6
        ps of insertion and 65.5 ps of skew at SS, and 8 register clock pins
-       over 60 ps at TT (worst 60.7 ps), ahead of its ECO (run 024).
-     - ECO steps of runs 018, 022 and 023, ``make eco-clock``, ``make
-       updated-rc-timing`` on runs 020 and 021, and the full sign-off of runs 022
-       and 023.
+       over 60 ps at TT (worst 60.7 ps). Its ECO (run 024) passes sign-off
+       on those rules with setup +10.4 ps at SS, hold +4.1 ps at FF and
+       55.3 ps of clock-pin slew at TT, and adds 6.6 ps of insertion at SS
+       to the closed database (334.6 to 341.2 ps).
+     - ECO steps of runs 018, 022, 023 and 024, ``make eco-clock``, ``make
+       updated-rc-timing`` on runs 020 and 021, and the full sign-off of runs 022,
+       023 and 024.

@@ -361,6 +361,47 @@ swapped two launching registers to RVT.
        changes; static drop 1.73% on VDD and 2.93% on VSS; 116.4 mW at TT;
        DRC, LVS, routing, gatesim and the rest passed
 
+Run 024 is the ECO of run 021's closed database, whose mended tree meets
+the clock limits (runs/024). It swapped 13,142 banned cells and split 43
+gates, added 366 slew and 37 hold buffers, and routed every net again in
+5,652 s with no marker. The touch-up put 8 nets' slow loads behind
+buffers, split 1 leaf, made 22 clock gates larger and added 11 hold
+buffers, and its route of 108 nets passed on the first attempt. The first
+full sign-off of that database failed on 14 SE pins at FF (worst 334.4 ps)
+of one net that the touch-up route had routed again, and the slew pass
+(above) was added: it put 28 loads of 2 nets behind buffers and routed 4
+nets with no marker. The hold stage swapped no register.
+
+.. list-table:: Checks on run 024's ECO database (``6_eco_hold``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-banned-selftest``
+     - no banned instance; the three cases failed as they must
+   * - ``make eco-clock``
+     - insertion 341.2 / 275.1 / 245.1 ps and skew 64.7 / 55.8 / 57.7 ps
+       at SS / TT / FF in both modes: all six pairs within 350 and 80 ps
+   * - ``make eco-scan-shift``
+     - all 16 chains shift in order against the closed database's list
+   * - ``make eco-cells``
+     - 174,984 standard cells, SLVT 0.77% (1,344 cells), no SLVT flop
+   * - ``make eco-views``
+     - all nine views; mean clock arrival 308.6 ps at SS and 216.1 ps at FF
+   * - ``signoff run signoff/p2pr_eco.toml --record``, in full
+     - SIGNOFF PASS, 29 checks (7,719 s, peak 29.3 GB): setup +10.4 ps at
+       SS, +204.3 at TT, +287.4 at FF; hold +4.1 ps at FF, +13.8 at TT,
+       +22.2 at SS, both modes; worst slew 271.7 ps; register clock-pin
+       slew 55.3 ps at TT; port skew 30.9 ps; frozen pins, pin order,
+       outline and placement with 9,554 allowed changes; static drop 1.73%
+       on VDD and 1.86% on VSS; 115.6 mW at TT; DRC, LVS, routing, gatesim
+       and the rest passed
+
+The checks and views of the table were run on the database before the slew
+pass as well, and passed with the same figures but for the cell count
+(174,982); the slew pass changes no clock net, no scan link and no cell's
+threshold voltage.
+
 Run 018's ECO, on run 018's closed database, was the first to run to its
 end. It read +38.4 ps of setup at SS and +2.6 ps of hold at FF
 (``--only``), 426.0 ps of insertion and 119.6 ps of skew, 15 slew misses at

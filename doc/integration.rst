@@ -104,39 +104,40 @@ from the mean clock arrival at its own registers, so the parent must clock
 the neighbouring root ports and the fabric interface at that latency at each
 corner, within the block's skew target, from the same source as ``clk``.
 
-.. list-table:: Clock latency of run 021's closed database, and of run 020's closed and ECO databases (run 023)
+.. list-table:: Clock latency of run 021's closed database and of its ECO database (run 024)
    :header-rows: 1
 
    * - Corner
-     - Insertion delay (ps), run 021 / run 020 / ECO of run 020
-     - Skew (ps), run 021 / run 020 / ECO of run 020
-     - Mean register arrival (ps), run 021 / run 020 / ECO of run 020
+     - Insertion delay (ps), closed / ECO
+     - Skew (ps), closed / ECO
+     - Mean register arrival (ps), closed / ECO
    * - SS
-     - 334.6 / 400.3 / 404.3
-     - 61.4 / 109.8 / 111.8
-     - 304.0 / 333.2 / 336.7
+     - 334.6 / 341.2
+     - 61.4 / 64.7
+     - 304.0 / 308.6
    * - TT
-     - 270.0 / 332.2 / 335.2
-     - 53.5 / 101.9 / 103.5
-     - not measured
+     - 270.0 / 275.1
+     - 53.5 / 55.8
+     - 243.8 / 247.4
    * - FF
-     - 241.4 / 300.1 / 302.6
-     - 56.7 / 101.2 / 102.6
-     - 213.0 / 234.2 / 236.2
+     - 241.4 / 245.1
+     - 56.7 / 57.7
+     - 213.0 / 216.1
 
 Insertion delay and skew are those of ``make check-clock`` and ``make
 eco-clock`` (the ECO database on the kit update's extraction rules). The
 mean arrival is the one that the port budgets count from, as the views of
-each database read it in the functional mode. It is printed in the SDC
-view's log (``build/views/logs/sdc_func.log``,
+each database read it in the functional mode at SS and FF. It is printed in
+the SDC view's log (``build/views/logs/sdc_func.log``,
 ``build/eco-views/logs/sdc_func.log``) for every database that is handed
-off. The limits are 350 ps of insertion delay and 80 ps of skew at every
-corner. Run 021's closed database meets both at every corner; run 020's
-databases miss both at SS and the skew at every corner. The ECO of run
-021's database (run 024) is not yet measured, so the neighbours' latency is
-not final: they are built to the figures of the ECO database that is
-finally handed off, which the kit update's capacitance makes a few ps later
-than its closed database (4.0 ps at SS from run 020 to run 023).
+off. The views write no TT model, so the TT figures are those of the full
+sign-off runs of runs 021 and 024, whose mean at SS and FF equals the views'.
+The limits are 350 ps of insertion delay and 80 ps of skew at every corner,
+and both databases meet both at every corner. The neighbours are built to
+the ECO database's figures, the database that is handed off last; the kit
+update's capacitance makes it 3 to 5 ps later than the closed database.
+Run 020's databases, which missed both limits, read 400.3 and 404.3 ps at
+SS (runs/020 and 023).
 
 ``rst_n`` is synchronous to ``clk`` and must be asserted for at least 16
 cycles, together with the root ports' links and the fabric interface, which
@@ -213,9 +214,10 @@ lower-left corner of the die, as in the LEF.
      - 35
 
 Run 021's closed database read 1.73% of static drop on ``VDD`` and 1.78% on
-``VSS`` against the 3% limit in its full sign-off, run 020's 1.73% and 2.80%
-(the Floorplan document, Power grid), and run 020's ECO database (runs 022
-and 023) 1.73% and 2.93%. The drop of the bumps, the package and the parent's own grid is not
+``VSS`` against the 3% limit in its full sign-off, and its ECO database (run
+024) 1.73% and 1.86%; run 020's read 1.73% and 2.80% (the Floorplan
+document, Power grid), and run 020's ECO database (runs 022 and 023) 1.73%
+and 2.93%. The drop of the bumps, the package and the parent's own grid is not
 included and adds to the block's.
 
 SRAMs

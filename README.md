@@ -9,10 +9,10 @@ outstanding to any other destination, so producer-consumer order holds
 across peers and host memory. The block is one flat hardened level in ASAP7
 with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 
-![ECO database of run 023](doc/layout_eco.png)
+![ECO database of run 024](doc/layout_eco.png)
 
-The picture is the ECO database of run 023, the kit update taken on run
-020's closed database (`doc/layout.png` shows run 021's closed database): the
+The picture is the ECO database of run 024, the kit update taken on run
+021's closed database (`doc/layout.png` shows the closed database): the
 eight SRAMs of the destination queues, ports 0 to 3 along the south edge
 and 4 to 7 along the north edge, the crossbar band between them, the host
 streams on the east edge, and configuration, clock and scan on the west
@@ -20,25 +20,28 @@ edge.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not marked.
+Both databases give **SIGNOFF PASS**, and every project check passes on
+both. Release 1.0 is not marked: `make signoff` has not yet run to its end
+on a clean clone.
 
 - Closed database (run 021, the mended clock tree): a full `signoff run
   signoff/p2pr.toml --record` gave **SIGNOFF PASS** (28 checks, 7,185 s,
-  runs/021), and `make check-clock` passes for the first time: 334.6 ps
-  of insertion and 61.4 ps of skew at SS against 350 and 80 ps.
-- ECO database: the ECO of run 021's database (run 024) is routed with 0
-  markers, and `make eco-clock` reads 341.2 ps of insertion and 64.7 ps of
-  skew at SS on its routed database before the touch-up (runs/024); its
-  touch-up route, hold stage and sign-off are not yet run. The last judged ECO database is run 023's (run 022's ECO of
-  run 020's closed database, then its touch-up and hold stages): a full
-  `signoff run signoff/p2pr_eco.toml --record` on its `6_eco_hold.odb`
-  gave **SIGNOFF PASS** (29 checks, 11,570 s, runs/023), with zero banned
-  instances (`make check-banned-selftest`), but its clock misses (404.3 ps
-  and 111.8 ps at SS, `make eco-clock`), since the ECO keeps run 020's
-  tree. That is why the design is not signed off.
-- `make signoff` has not been run on a clean clone: the flow, both full
-  sign-off runs and the ECO with its touch-up take about fourteen hours
-  in one run, more than one session.
+  runs/021), and `make check-clock` passes: 334.6 ps of insertion and
+  61.4 ps of skew at SS against 350 and 80 ps.
+- ECO database (run 024, the kit update taken on run 021's database at
+  commit 5799418): a full `signoff run signoff/p2pr_eco.toml --record` on
+  its `6_eco_hold.odb` gave **SIGNOFF PASS** (29 checks, 7,719 s,
+  runs/024). `make eco-checks` passes: no banned instance, 341.2 ps of
+  insertion and 64.7 ps of skew at SS, all 16 scan chains shift, SLVT
+  0.77%. Its first full sign-off had failed on 14 slew pins of one
+  `scan_en` net, which the touch-up route had routed again; the ECO's new
+  slew pass (Kit update and ECO document, Slew pass) mends them.
+- `make signoff` on a clean clone of commit 5799418 started in the session
+  that closed run 024: synthesis and the flow up to global route ran, and
+  its detailed route started once run 024's sign-off had ended. The whole run
+  takes about fourteen hours, more than one session, so it is resumed from
+  its saved stages (each stage is kept when the content of its inputs is
+  unchanged). Its results are not yet compared with this README.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
@@ -58,31 +61,31 @@ a review finding or a failing test.
 The closed database's figures are run 021's, from the flow at commit
 fdbf928 (its stages up to global route built at commit 1d601db, whose
 inputs are the same) and its full `signoff run` (`full`, SIGNOFF PASS).
-The ECO database's are run 023's, whose closed database is run 020's, not
-run 021's: run 022's ECO at commit 5cc3ddb on run 020's closed database,
-then the touch-up at commit 3cf3b0b and the hold stage at commit 975ac32,
-timed on the kit update's extraction rules, with its full `signoff run
-signoff/p2pr_eco.toml` (`full`). `--only`
+The ECO database's are run 024's, the ECO of run 021's closed database:
+its ECO, touch-up and first hold stage at commit 975ac32 (scripts
+unchanged since), then the slew pass and the hold stage again at commit
+5799418, timed on the kit update's extraction rules, with its full
+`signoff run signoff/p2pr_eco.toml` (`full`). `--only`
 marks a figure from `signoff run --only`; the others come from the
 project's scripts or the bench.
 
-| Target | Limit | Closed database, run 021 | ECO database, run 023 (of run 020) |
+| Target | Limit | Closed database, run 021 | ECO database, run 024 (of run 021) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +54.0 ps, +213.7 at TT, +293.7 at FF (`full`) | +7.0 ps, +185.0 at TT, +270.4 at FF (`full`, updated rules) |
-| hold | not negative | +5.8 ps at FF, +13.3 at TT, +22.1 at SS, both modes (`full`) | +0.4 ps at FF, +13.1 at TT, +19.8 at SS, both modes (`full`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 282.1 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 274.2 ps at FF on a clock buffer's input, 272.2 ps at SS on a clock gate's SE pin (`full`) |
-| clock-pin slew | 60 ps at TT | 55.2 ps at TT, no pin over 60 ps (`full`) | 57.4 ps at TT, no pin over 60 ps (`full`) |
-| clock insertion delay | 350 ps at every corner | 334.6 ps at SS, 270.0 at TT, 241.4 at FF, SRAM clock pins included (`make check-clock`) | 404.3 ps at SS, 335.2 at TT, 302.6 at FF |
-| clock skew | 80 ps at every corner | 61.4 ps at SS, 53.5 at TT, 56.7 at FF | 111.8 ps at SS, 103.5 at TT, 102.6 at FF |
+| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +54.0 ps, +213.7 at TT, +293.7 at FF (`full`) | +10.4 ps, +204.3 at TT, +287.4 at FF (`full`, updated rules) |
+| hold | not negative | +5.8 ps at FF, +13.3 at TT, +22.1 at SS, both modes (`full`) | +4.1 ps at FF, +13.8 at TT, +22.2 at SS, both modes (`full`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 282.1 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 271.7 ps at SS on a gate's input, 268.2 ps at FF on a buffer's input (`full`) |
+| clock-pin slew | 60 ps at TT | 55.2 ps at TT, no pin over 60 ps (`full`) | 55.3 ps at TT, no pin over 60 ps (`full`) |
+| clock insertion delay | 350 ps at every corner | 334.6 ps at SS, 270.0 at TT, 241.4 at FF, SRAM clock pins included (`make check-clock`) | 341.2 ps at SS, 275.1 at TT, 245.1 at FF, SRAM clock pins included (`make eco-clock`, updated rules) |
+| clock skew | 80 ps at every corner | 61.4 ps at SS, 53.5 at TT, 56.7 at FF | 64.7 ps at SS, 55.8 at TT, 57.7 at FF |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | all 44,622 flops shift in order through the ECO netlist, against the closed database's chain list |
 | gate-level workload | every bench run on the final netlist | passed (`full`) | passed, 24 items (`full`) |
-| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (run 018's synthesis, as run 020's); 174,516 standard cells routed besides tap, fill and decap | 177,579 standard cells besides tap, fill and decap: 763 added (331 slew and 378 hold buffers, 9 load-split buffers, 2 clock leaf copies, 43 gates split into two) |
-| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,742 µm² of cells, 53% | unchanged; 43,147 µm², 53% |
-| pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | frozen pins, pin order, outline and placement pass (`full`), with the ECO's except list: 9,549 cells that it widened and moved, 12 clock gates that the touch-up made larger and moved, and the 43 split gates |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (run 018's synthesis, as run 020's); 174,516 standard cells routed besides tap, fill and decap | 174,984 standard cells besides tap, fill and decap: 511 added (366 slew and 48 hold buffers, 10 load-split buffers, 1 clock leaf copy, 43 gates split into two cells each) and the 43 split gates removed |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,742 µm² of cells, 53% | unchanged; 42,718 µm², 53% |
+| pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | frozen pins, pin order, outline and placement pass (`full`), with the ECO's except list of 9,554 cells: 9,497 that it widened and moved, 14 clock gates that the touch-up made larger and moved, and the 43 split gates |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) |
-| SLVT share | at most 35% of instances | 0.77% (1,343 cells, clock buffers); no SLVT flop | 0.57% (1,019 cells, the clock buffers and two leaf copies); no SLVT flop |
-| banned cells of the kit update | none on the ECO database | not counted on the closed database | none (`make check-banned-selftest`); 13,142 INVx1 swapped and 43 AOI221x1 split |
-| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 1.78% on VSS (12.5 mV) (`full`) | 1.73% on VDD (12.1 mV), 2.93% on VSS (20.5 mV) (`full`) |
+| SLVT share | at most 35% of instances | 0.77% (1,343 cells, clock buffers); no SLVT flop | 0.77% (1,344 cells, the clock buffers and one leaf copy); no SLVT flop |
+| banned cells of the kit update | none on the ECO database | not counted on the closed database | none (`make check-banned-selftest`); 13,142 banned inverters, buffers and flops swapped and 43 gates of more than four inputs split |
+| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 1.78% on VSS (12.5 mV) (`full`) | 1.73% on VDD (12.1 mV), 1.86% on VSS (13.0 mV) (`full`) |
 | DRC | the kit's deck, no class beyond a stock block's | passed (`full`) | passed (`full`) |
 | LVS | every pin and port on its net | passed (`full`) | passed (`full`) |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
@@ -90,23 +93,27 @@ project's scripts or the bench.
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 021 `full`, and CI) | same RTL; passed (`full`) |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 021 `full`, and CI) | same RTL; passed (`full`) |
 
-Earlier figures stand in the run table (`runs/table.csv`): run 020, the
-closed database of runs 022 and 023, passed sign-off too (setup +42.9 ps,
-hold +1.2 ps at FF) but missed the clock (400.3 ps, skew 109.8 ps); run 019 had
-the same tree, repaired after the route with a clock buffer moved (hold
--7.3 ps at FF on 3 endpoints), run 017 the builder's tree (insertion 408.1
-ps, skew 83.6 ps at SS) and run 015 the best setup in sign-off (+84.2 ps).
+Earlier figures stand in the run table (`runs/table.csv`): run 023, the
+ECO of run 020's closed database, passed sign-off too (setup +7.0 ps, hold
++0.4 ps at FF) but missed the clock (404.3 ps, skew 111.8 ps at SS), since
+the ECO keeps the closed database's tree; run 020 passed sign-off with the
+same miss (400.3 ps, 109.8 ps); run 019 had the same tree, repaired after
+the route with a clock buffer moved (hold -7.3 ps at FF on 3 endpoints),
+run 017 the builder's tree (insertion 408.1 ps, skew 83.6 ps at SS) and run
+015 the best setup in sign-off (+84.2 ps).
 
-The open items (the clock's figures stand in `signoff/pending`):
+No target is open on either database, and the pending list
+(`signoff/pending`) is removed, since no row of it is left. What stays
+open:
 
-- Clock insertion delay and skew on the ECO database of run 023, whose
-  closed database is run 020's, after five routed attempts had missed: the
-  builder's own settings (runs 010 and 013), a tree built for M7's RC on M5
-  to M7 (runs 014 and 015), a tree built by script from the pin (run 017,
-  at the tree stage), and clock gates cloned down to clusters of their
-  registers (routed in runs 018 to 020, and taken through the ECO in runs
-  022 and 023). Run 021's mended tree, the sixth, passes on its closed
-  database (334.6 ps, 61.4 ps); its ECO is not yet measured.
+- The clock's insertion delay met its limit at the sixth attempt, run
+  021's mended tree, after five routed attempts had missed: the builder's
+  own settings (runs 010 and 013), a tree built for M7's RC on M5 to M7
+  (runs 014 and 015), a tree built by script from the pin (run 017, at the
+  tree stage), and clock gates cloned down to clusters of their registers
+  (runs 018 to 020, and their ECO in runs 022 and 023). The plan's 320 ps
+  aim for the first closure is missed by 14.6 ps (334.6 ps at SS); the
+  350 ps limit is met on both databases.
 - The ECO's touch-up route reruns the router over the whole database and
   stopped twice with DRT-1231 on pins far from any change before it
   routed (runs/023); `eco/touchup_route.sh` retries at most three times,
@@ -116,9 +123,9 @@ The open items (the clock's figures stand in `signoff/pending`):
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
   input can reach, since no window decoder returns its own port.
-- `make signoff` has not been run on a clean clone: the flow, both full
-  sign-off runs and the ECO with its touch-up take more than twelve hours
-  together, more than one session.
+- `make signoff` has not yet run to its end on a clean clone (see
+  Status), so its results are not compared with this README, and release
+  1.0 is not marked.
 
 ## Tools
 
@@ -173,7 +180,9 @@ and 25 minutes 1 second on a clean clone of commit 975ac32 (the ECO's hold
 stage) with an empty HOME while the full sign-off of run 023 shared the
 machine, and 18 minutes 22 seconds on a clean clone of commit 791e88f (run
 021's sign-off) with an empty HOME while run 024's ECO route shared the
-machine.
+machine, and 17 minutes 16 seconds on a clean clone of commit 5799418 (the
+ECO's slew pass) with an empty HOME while run 024's full ECO sign-off and
+the flow of the clean clone's `make signoff` shared the machine.
 
 `build/` is a scratch folder and may be a link to a cache outside the
 checkout. Everything in it is rebuilt from committed files.
