@@ -312,9 +312,9 @@ landed after run 015 added C1 to C9, each with its state after run 024.
        wire's and ``repair_design`` does not see it. The ECO's touch-up
        splits loads over 85% of the limit off behind a buffer at their
        centre; run 023's database reads no pin over 320 ps (worst 274.2
-       ps at FF). Run 024's first ECO sign-off missed on 14 SE pins of one
-       ``scan_en`` net at FF (334.4 ps), which the touch-up had judged at
-       220.6 ps and its route had routed again; the ECO's slew pass applies
+       ps at FF). Run 024's first ECO sign-off missed on 14 load pins of
+       one ``scan_en`` net at FF (334.4 ps), none of which the touch-up had
+       read over its 272 ps, and which its route had routed again; the ECO's slew pass applies
        the touch-up's rule to the touch-up's own extraction, and run 024's
        database reads no pin over 320 ps (worst 271.7 ps at SS).
      - ``signoff run --only electrical`` on run 018, the full run on runs

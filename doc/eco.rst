@@ -215,9 +215,9 @@ Slew pass
 The touch-up's route changes the wires that the touch-up judged. In run
 024 it took up the wire of a ``scan_en`` net in port 2's staging buffer,
 whose clock gates the touch-up had made larger and moved, and routed it
-again: 89 loads behind a BUFx24 at (229, 79) um, which read 220.6 ps at
-their worst on the routed ECO database and 334.4 ps at FF after the
-touch-up route, though the wire had gained only 2.2 fF (33.9 to 36.2 fF)
+again: 89 loads behind a BUFx24 at (229, 79) um, none of them over the
+touch-up's 272 ps on the routed ECO database (``wire43308/A`` read 220.6
+ps) and up to 334.4 ps at FF after the touch-up route, though the wire had gained only 2.2 fF (33.9 to 36.2 fF)
 and the driver put out 57.4 ps. Sign-off failed on 14 of its pins at FF,
 7 at TT and 3 at SS (runs/024). ``eco/slew_pass.tcl`` (from run 024)
 applies the touch-up's rule once more, to ``6_eco_final`` and its own
@@ -367,7 +367,7 @@ gates, added 366 slew and 37 hold buffers, and routed every net again in
 5,652 s with no marker. The touch-up put 8 nets' slow loads behind
 buffers, split 1 leaf, made 22 clock gates larger and added 11 hold
 buffers, and its route of 108 nets passed on the first attempt. The first
-full sign-off of that database failed on 14 SE pins at FF (worst 334.4 ps)
+full sign-off of that database failed on 14 load pins at FF (worst 334.4 ps)
 of one net that the touch-up route had routed again, and the slew pass
 (above) was added: it put 28 loads of 2 nets behind buffers and routed 4
 nets with no marker. The hold stage swapped no register.

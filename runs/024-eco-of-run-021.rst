@@ -58,7 +58,8 @@ stage again.
    * - full ``signoff run signoff/p2pr_eco.toml --record`` on that
        ``6_eco_hold``
      - **electrical failed** at 3,131 s: 14 load pins over 320 ps at FF
-       (worst 334.4 ps, ``wire43308/A``), 7 at TT and 3 at SS, all on one
+       (12 SE pins and 2 buffer inputs; worst 334.4 ps, ``wire43308/A``),
+       7 at TT and 3 at SS, all on one
        ``scan_en`` net in port 2's staging buffer (``net43286``, 89 loads
        behind a BUFx24); the other 22 checks that had ended passed, among
        them setup, hold, DRC, LVS, frozen and drop. The run was stopped
@@ -97,8 +98,9 @@ closed database (334.6 and 61.4 ps), where run 022 added 4.0 and 2.0 ps to
 run 020's. ``make updated-rc-timing`` on run 021's database had read 342.6
 ps before any change.
 
-The slow net of the first sign-off had been judged at 220.6 ps by the
-touch-up, on the routed ECO database's extraction. The touch-up made two
+No pin of the slow net of the first sign-off was over the touch-up's 272
+ps on the routed ECO database's extraction (``wire43308/A`` read 220.6
+ps). The touch-up made two
 of its clock gates larger (ICGx2 to ICGx4, the same SE pin capacitance)
 and moved them, so the touch-up route took its wire up and routed it
 again. The new wire carries 2.2 fF more (33.9 to 36.2 fF), its driver puts

@@ -52,6 +52,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021-mended-clock-tree,updated rules,1.0,0,6.1,,,,make updated-rc-timing on 6_final before the ECO: insertion SS 342.6 TT 276.2 FF 245.5 ps; skew 65.5 56.5 57.9 ps; 8 register clock pins over 60 ps at TT (worst 60.7 ps)
 024-eco-of-run-021,eco,10.3,0,0.6,0,0,,kit update on run 021: 13142 INVx1 swapped and 43 AOI221 split; 366 slew and 37 hold buffers; every net routed again in 5652 s with 0 markers; eco-clock on 6_eco: insertion SS 341.2 TT 275.1 FF 245.2 ps; skew 64.7 55.8 57.8 ps; touch-up route not yet run to the end
 024-eco-of-run-021,eco touch-up and hold,10.5,0,4.1,0,0,,touch-up: 8 load splits; 1 leaf split; 22 ICGx2 to ICGx4; 11 hold buffers; 108 nets routed again on the first attempt with 0 markers; hold stage swapped none; check-banned: 3 of 3 classes clear
-024-eco-of-run-021,eco sign-off (first),10.5,0,4.1,0,0,,full ECO sign-off on the first 6_eco_hold: electrical failed on 14 SE pins of one scan_en net at FF (worst 334.4 ps) that the touch-up route had routed again; 22 other checks passed; stopped by hand at 3286 s; eco-checks passed (SLVT 0.77%; scan shift passed)
+024-eco-of-run-021,eco sign-off (first),10.5,0,4.1,0,0,,full ECO sign-off on the first 6_eco_hold: electrical failed on 14 load pins (12 SE pins and 2 buffer inputs) of one scan_en net at FF (worst 334.4 ps) that the touch-up route had routed again; 22 other checks passed; stopped by hand at 3286 s; eco-checks passed (SLVT 0.77%; scan shift passed)
 024-eco-of-run-021,eco slew pass and hold,10.4,0,4.1,0,0,42718,slew pass: 28 loads of 2 nets behind BUFx6f; 4 nets routed again with 0 markers; 0 pins over 320 ps; hold stage swapped none; 174984 standard cells
 024-eco-of-run-021,eco sign-off,10.4,0,4.1,0,0,42718,full run 7719 s: SIGNOFF PASS with 29 checks; worst slew 271.7 ps at SS; clock-pin slew 55.3 ps at TT; VDD 1.73% and VSS 1.86%; 115.6 mW; eco-clock insertion SS 341.2 TT 275.1 FF 245.1 ps; skew 64.7 55.8 57.7 ps; SLVT 0.77%; scan shift passed

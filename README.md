@@ -33,7 +33,7 @@ on a clean clone.
   its `6_eco_hold.odb` gave **SIGNOFF PASS** (29 checks, 7,719 s,
   runs/024). `make eco-checks` passes: no banned instance, 341.2 ps of
   insertion and 64.7 ps of skew at SS, all 16 scan chains shift, SLVT
-  0.77%. Its first full sign-off had failed on 14 slew pins of one
+  0.77%. Its first full sign-off had failed on 14 load pins of one
   `scan_en` net, which the touch-up route had routed again; the ECO's new
   slew pass (Kit update and ECO document, Slew pass) mends them.
 - `make signoff` on a clean clone of commit 5799418 started in the session
