@@ -4,7 +4,7 @@ THREADS ?= 8
 
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: lint bench ci model xcheck xcheck-selftest signoff depth-sweep depth-sweep-selftest
+.PHONY: lint bench ci model xcheck xcheck-selftest signoff depth-sweep depth-sweep-selftest scan-en-paths
 
 lint:
 	verilator --lint-only -Wall --top-module p2pr $(RTL) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram7_64x256.sv
@@ -53,6 +53,16 @@ signoff: finish
 	else failed="$$failed eco"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# paths from scan_en in shift mode, setup at SS and hold at FF, for the run records (PATHS_SDC for other constraints)
+PATHS_ODB ?= $(BUILD_DIR)/flow/6_final.odb
+PATHS_SPEF ?= $(basename $(PATHS_ODB)).spef
+
+scan-en-paths:
+	@for corner in SS FF; do \
+	  env FLOW_HOME=$(FLOW_HOME) PATHS_CORNER=$$corner PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) \
+	    openroad -threads 8 -no_init -exit scripts/scan_en_paths.tcl || exit 1; \
+	done
 
 include flow/flow.mk
 include flow/views.mk

@@ -37,13 +37,16 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# scan_en changes only in scan test: between the last shift and the capture, and again after it. The shift mode
+# times it with its input budget (scan section) to the 44,000 SE pins and the clock gates' test enables, for setup
+# at the shift period and for hold.
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-    # The flow leaves scan_en free so that shift paths get hold repair. Sign-off holds scan_en constant in both
-    # modes and so checks no setup path from it, and the flow drops those paths to the 44,000 SE pins as well.
+    # The flow's sessions run at the functional period with scan_en free, so that its paths and the shift paths
+    # get hold repair. Its setup belongs to the shift period, which the shift mode checks, so the flow drops it.
     set_false_path -setup -from [get_ports scan_en]
-} else {
-    # scan_en holds its mode's value in sign-off
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} elseif {$mode eq "func"} {
+    # low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 source /opt/signoff/sdc.tcl

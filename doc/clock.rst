@@ -95,9 +95,9 @@ reads that corner's libraries, the SPEF and the committed SDC with the tree
 built, and takes the latency of the rising edge at every register clock pin
 (clock gates left out) and every SRAM clock pin as the midpoint of its early
 and late arrival. The insertion delay is the largest latency and the skew is
-the largest less the smallest. In shift mode the SDC is read with ``scan_en``
-free, because OpenSTA passes no clock edge through an ICG whose SE is held at
-1, and the gated registers would be left out.
+the largest less the smallest. The shift mode leaves ``scan_en`` free, so
+every gated register is clocked in both modes. OpenSTA passes no clock edge
+through an ICG whose SE is held at 1.
 
 The script fails when the insertion delay exceeds 350 ps or the skew 80 ps at
 any corner and mode, and when it cannot measure: no database, a database that

@@ -30,8 +30,6 @@ if {[info exists ::env(TIMING_CORNER)]} {
     read_spef $::env(TIMING_SPEF)
     set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
-    # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so shift is read with scan_en free
-    set ::scan_en_free [expr {$mode eq "shift"}]
     read_sdc $project_dir/constraints/p2pr.sdc
 
     set figures {}

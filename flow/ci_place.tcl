@@ -17,10 +17,6 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     } $command]
 }
 set sdc_mode $::env(CHECK_MODE)
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated register
-# unclocked in shift, so shift is checked with scan_en free.
-set scan_en_free [expr {$sdc_mode eq "shift"}]
 read_sdc $project_dir/constraints/p2pr.sdc
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command {}

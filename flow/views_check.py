@@ -112,6 +112,12 @@ for corner in ("slow", "fast"):
     if not re.search(r"^\s*timing\s*\(", body, re.M):
         fail(view, "no timing arc")
 
+    # scan_en is timed against clk in scan test, so the model carries its setup and hold
+    scan_en = re.search(r"^\s*pin\s*\(\s*\"?scan_en\"?\s*\)(.*?)(?=^\s*(?:pin|bus)\s*\()", body, re.M | re.S)
+    for check in ("setup_rising", "hold_rising"):
+        if not scan_en or not re.search(rf"timing_type\s*:\s*\"?{check}\"?\s*;", scan_en.group(1)):
+            fail(view, f"no {check} arc on scan_en")
+
 if "p2pr.spef" in present:
     design_line = None
     nets = False
@@ -128,7 +134,7 @@ if "p2pr.spef" in present:
         fail("p2pr.spef", "no net parasitics")
 
 # times in ps, the kit's unit
-for mode, period, scan_en in (("func", 1250, 0), ("shift", 10000, 1)):
+for mode, period in (("func", 1250), ("shift", 10000)):
     view = f"p2pr_{mode}.sdc"
     if view not in present:
         continue
@@ -138,8 +144,18 @@ for mode, period, scan_en in (("func", 1250, 0), ("shift", 10000, 1)):
         fail(view, "no core_clk on clk")
     elif abs(float(clock.group(1)) - period) > 1e-3:
         fail(view, f"core_clk period {float(clock.group(1)):g} ps, not the {mode} mode's {period}")
-    if not re.search(rf"^set_case_analysis {scan_en} \[get_ports \{{?scan_en\}}?\]", text, re.M):
-        fail(view, f"scan_en not held at {scan_en}")
+    held = re.findall(r"^set_case_analysis (\S+) \[get_ports \{?scan_en\}?\]", text, re.M)
+    if mode == "func" and held != ["0"]:
+        fail(view, "scan_en not held at 0")
+    if mode == "shift":
+        if held:
+            fail(view, f"scan_en held at {held[0]}")
+        budget = [float(value) for value in re.findall(
+            r"^set_input_delay ([\d.]+) .*-max .*\[get_ports \{?scan_en\}?\]\s*$", text, re.M)]
+        if not budget:
+            fail(view, "no input delay on scan_en")
+        elif abs(budget[0] - 0.4 * period) > 1e-3:
+            fail(view, f"scan_en input delay {budget[0]:g} ps, not 40% of the period")
     if not re.search(r"^set_propagated_clock \[get_clocks \{?core_clk\}?\]", text, re.M):
         fail(view, "core_clk not propagated")
 

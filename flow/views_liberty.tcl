@@ -40,6 +40,9 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
+# the parent times scan_en against clk in scan test, so the model keeps its setup and hold arcs
+unset_case_analysis [get_ports scan_en]
+
 set liberty $::env(VIEWS_LIBERTY)
 write_timing_model -library_name p2pr_$corner -cell_name $design $liberty.partial
 

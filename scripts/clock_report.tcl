@@ -35,10 +35,8 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     read_db $::env(CLOCK_ODB)
     read_spef $::env(CLOCK_SPEF)
 
-    # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so shift is read with scan_en free
     set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
-    set ::scan_en_free [expr {$mode eq "shift"}]
     read_sdc $project_dir/constraints/p2pr.sdc
 
     if {![llength [all_clocks]]} { fail "$label: no clock" }
