@@ -177,6 +177,10 @@ in the Floorplan document (Pins).
 
 Each root port's link must return exactly one flush ack for every write
 delivered on its egress stream, carrying the write's ``egressN_source``.
+Root ports must send no TLP prefix. The unit takes a prefix (Fmt 100) for the
+first header double word of a TLP that is not a memory write, so a prefixed
+write to a peer window would go to host (the Interface document, Packets and
+Routing).
 
 The fabric must accept every TLP on a host stream without waiting for any
 completion or other TLP that passes through this unit. Host streams are

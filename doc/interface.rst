@@ -114,7 +114,9 @@ same beat. Header double words are placed as follows.
 A memory write has Fmt 010 (3DW) or 011 (4DW) and Type 00000. A 3DW address
 has zeros in bits [63:32]. A Length of 0 means 1024 double words. A memory
 write must have exactly 1 + ⌈(Length + TD) / 4⌉ beats. The largest TLP has 18
-beats, which is a 256-byte write with a digest.
+beats, which is a 256-byte write with a digest. Root ports send no payload
+over 256 bytes, and what the unit does with a TLP that carries more is not
+defined.
 
 A TLP is dropped whole, and the sticky framing flag of its ingress port is
 set, in these cases:
@@ -129,7 +131,8 @@ set, in these cases:
    * - a beat with ``sop`` high while a TLP is in progress
      - the TLP in progress; the new beat starts a new TLP
    * - a TLP of more than 18 beats
-     - every beat up to and including its ``eop``
+     - every beat up to and including its ``eop``, or up to a beat with
+       ``sop`` high, which starts a new TLP
    * - a memory write whose beat count differs from the formula
      - the whole write
 
@@ -146,11 +149,11 @@ The lowest-numbered hit port is the destination. A memory write with no hit,
 and every other TLP, goes to the host stream of its source. A write whose
 address lies only in its source's own window therefore goes to host.
 
-The destination is taken from the window registers when the header is decoded,
-a fixed number of cycles after the header beat is accepted. A header accepted
-more than 8 cycles before a configuration write's last word is accepted is
-decoded with the old value, and one accepted 8 or more cycles after it with
-the new value. Between the two, either value can be used.
+The destination is taken from the window and enable registers when the header
+is decoded, a fixed number of cycles after the header beat is accepted. A
+header accepted more than 8 cycles before a configuration write's last word is
+accepted is decoded with the old value, and one accepted 8 or more cycles
+after it with the new value. Between the two, either value can be used.
 
 Every beat of a TLP leaves unchanged. A peer write leaves on
 ``egressD_*`` with ``egressD_source`` set to its source, and every other TLP
@@ -180,7 +183,8 @@ arrived. The oldest undecided TLP of source S to destination X is released
 once every counter of S other than X's is zero. A write to peer X also waits
 while the counter of X is 63. Acks that arrive in a cycle are applied before
 the decision in that cycle. A release and an ack on the same counter in one
-cycle leave it unchanged.
+cycle leave a nonzero counter unchanged. On a zero counter the ack is dropped
+and the release counts.
 
 Seen at the pins, this gives the following rule, which the testbench checks:
 when the first beat of a TLP of source S appears on destination X, every
@@ -190,8 +194,10 @@ Acks carry no tag, so for a peer Y this means that the acks from Y for S
 number at least the earlier writes of S to Y.
 
 Order between different sources is free. Packets from several sources to one
-peer are granted in packet round robin and never interleave. A source's TLPs
-to one destination leave in their arrival order.
+peer are granted in packet round robin and never interleave. The search for
+the next grant goes upwards in source number from the last source granted and
+wraps from 7 to 0. A source's TLPs to one destination leave in their arrival
+order.
 
 An ack whose counter is zero is dropped and sets the sticky ack flag of the
 port that sent it.
@@ -214,7 +220,9 @@ Configuration
 
 Requests arrive as 32-bit words on ``cfg_in_*``. A request starts with a
 header word, and a write request has one data word after it. Read responses
-leave on ``cfg_out_*`` as one word each, in request order. Writes have no
+leave on ``cfg_out_*`` as one word each, in request order. A read returns the
+register as every earlier request left it, a clear by a write of 1 included,
+and no later request changes a response that is still waiting. Writes have no
 response.
 
 .. list-table::
@@ -275,13 +283,22 @@ response.
 
 Unused bits and unmapped addresses read as zero, and writes to them are
 ignored. After reset every window is empty (base above limit) and every port
-is enabled, so all traffic goes to host. A flag that is set and cleared in the
-same cycle stays set.
+is enabled, so all traffic goes to host.
 
-A disabled port refuses ingress beats. Its ``ingressN_ready`` falls at the
-first packet boundary after the write that clears the enable, and a TLP whose
-``sop`` was accepted is always accepted to its ``eop``. The port's destination
-queue still drains, its acks still count, and its window is no longer hit.
+A framing flag is set at the second edge after the edge that accepts the beat
+at which the drop is known. That beat is the stray beat, the new ``sop``, the
+19th beat, or the ``eop`` of a memory write whose beat count is wrong. An ack
+flag is set at the second edge after the edge that samples the dropped ack. A
+write of 1 clears a flag at the second edge after its data word is accepted,
+and a set and a clear at the same edge leave the flag set. A read sees every
+such event accepted at least one edge before its header word.
+
+A disabled port refuses ingress beats. From the fifth edge after the data word
+of a ``PORT_CONTROL`` write is accepted, a disabled port takes no ``sop`` and
+holds ``ingressN_ready`` low between packets, and an enabled port is ready
+again. A TLP whose ``sop`` is accepted before that edge is accepted to its
+``eop`` and forwarded. The port's destination queue still drains, its acks
+still count, and its window is no longer hit.
 
 Reset
 -----
@@ -292,10 +309,10 @@ pending acks and partial TLPs, so no ack for a write from before a reset
 arrives after it.
 
 The reset is registered at the pin and passes one more register stage, so the
-logic sees it two cycles after the pins. Every valid and ready output is low
-from the third rising edge after ``rst_n`` is sampled low until the third
-rising edge after it is sampled high, and beats and acks presented in that
-time are ignored. A transfer can happen from the next cycle on. A reset
-discards everything the unit holds, including TLPs and acks accepted just
-before it, and returns every register to the value in the table above and
-every counter to zero.
+logic sees it two cycles after the pins. With E and F the first rising edges
+that sample ``rst_n`` low and high, every valid and ready output is low from
+edge E+2 until edge F+2, and beats and acks sampled at edges E+3 to F+2 are
+ignored. Every ``ingressN_ready`` and ``cfg_in_ready`` rises at edge F+2, so
+the first transfer can happen at edge F+3. A reset discards everything the
+unit holds, including TLPs and acks accepted just before it, and returns every
+register to the value in the table above and every counter to zero.

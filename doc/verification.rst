@@ -271,17 +271,6 @@ Interpretations
 The Interface document leaves these points open, and the bench reads them as
 follows.
 
-* The edge that first samples ``rst_n`` low, or high, is counted as the
-  first of the three edges of the Reset section, since the reset passes two
-  registers. Outputs are checked low as sampled from the third edge after
-  the first low sample through the second edge after the first high sample,
-  and a transfer may happen from the third edge after the first high sample.
-  Acks presented up to the first edge after the first high sample must be
-  ignored. No ack is driven at the second one, where the text allows both
-  readings.
-* A disabled port may still take a new ``sop`` for 8 cycles after the
-  write, the same span that the decode rule allows.
-* A read returns the value written by every earlier write request.
 * With several window writes within 8 cycles of a header, any prefix of them
   may have been applied when it is decoded.
 * A TLP appears when its first beat is valid, whether or not it transfers,
@@ -332,8 +321,13 @@ only a shallow staging buffer exposes.
 Not checked
 -----------
 
-The bench does not check that a flag set and cleared in the same cycle stays
-set, since the cycle in which the unit sets a flag is not given at the pins.
+The bench does not check the edges at which a flag is set and cleared, nor
+that a set and a clear at the same edge leave the flag set, because it masks
+flag bits near each event and clear, as described under Checks. It checks a
+disabled port 8 cycles after the write rather than from the fifth edge,
+reports the first ingress transfer after a reset rather than checking it, and
+drives no ack at the second edge after the first edge that samples ``rst_n``
+high.
 ``scan_out`` is not checked by the bench; the scan shift simulation of the
 final netlist covers the chains. How much free queue space the arbiter
 waits for before a grant is seen at the pins only as a few cycles of delay
