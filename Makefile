@@ -54,14 +54,16 @@ signoff: finish
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-# paths from scan_en in shift mode, setup at SS and hold at FF, for the run records (PATHS_SDC for other constraints)
+# paths from scan_en in shift mode, setup at SS and hold at FF, for the run records; PATHS_SDC reads other
+# constraints, and an empty PATHS_SPEF estimates the wires from placement
 PATHS_ODB ?= $(BUILD_DIR)/flow/6_final.odb
 PATHS_SPEF ?= $(basename $(PATHS_ODB)).spef
+PATHS_SDC ?= $(PROJECT_DIR)/constraints/p2pr.sdc
 
 scan-en-paths:
 	@for corner in SS FF; do \
-	  env FLOW_HOME=$(FLOW_HOME) PATHS_CORNER=$$corner PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) \
-	    openroad -threads 8 -no_init -exit scripts/scan_en_paths.tcl || exit 1; \
+	  env FLOW_HOME=$(FLOW_HOME) PATHS_THREADS=4 PATHS_CORNER=$$corner PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) \
+	    PATHS_SDC=$(abspath $(PATHS_SDC)) openroad -threads 4 -no_init -exit scripts/scan_en_paths.tcl || exit 1; \
 	done
 
 include flow/flow.mk

@@ -64,13 +64,13 @@ The timing models are written by ``write_timing_model`` on the SPEF view, in
 one OpenROAD session for each corner, because with both corners loaded the
 fast model would take the slow corner's clock-to-output. Each session reads
 the functional mode's constraints with the clock propagated on the built tree
-and ``scan_en`` held at 0, but without ``set_driving_cell``. The model would
+and ``scan_en`` free, but without ``set_driving_cell``. The model would
 otherwise count the driving cell of the clock port into every arc, which
 hides about 25 ps of hold from the parent. Setup, hold and clock-to-output
 count from the ``clk`` pin and include the block's own tree. Every port is
 registered next to its pin, and the models have no combinational arc.
-``scan_en`` has no arc in them, because the functional mode holds it. ``VDD``
-and ``VSS`` are written as ``pg_pin``.
+``scan_en`` has setup and hold arcs to ``clk``, which the parent times at the
+shift clock (Scan). ``VDD`` and ``VSS`` are written as ``pg_pin``.
 
 The SPEF is extracted from the routed database with the kit's
 ``rcx_patterns.rules`` (``RCX_RULES``). For the ECO database the rules are the
@@ -80,20 +80,19 @@ set of rules, so one SPEF serves both corners. For the final database the
 SPEF equals the finishing stage's ``6_final.spef``.
 
 The SDC of each mode is written by ``write_sdc`` after the committed
-constraints have been read with the tree built, the SPEF at both corners and
-``scan_en`` held at the mode's value. Times are in ps and loads in fF, as in
-the kit's Liberty. Every port delay refers to the register clock pin nearest
-the mean clock arrival (``-reference_pin``), so the SDC is read with the
-netlist and the SPEF. Note that OpenSTA passes no clock edge through a clock
-gate whose test enable is held at 1, so a session that reads the shift SDC
-leaves the gated registers untimed, although sign-off times them.
+constraints have been read with the tree built and the SPEF at both corners.
+The functional SDC holds ``scan_en`` at 0, and the shift SDC times it with its
+input budget. Times are in ps and loads in fF, as in the kit's Liberty. Every
+port delay refers to the register clock pin nearest the mean clock arrival
+(``-reference_pin``), so the SDC is read with the netlist and the SPEF.
 
 ``make views`` and ``make eco-views`` end with ``flow/views_check.py``, which
 fails on any view that is missing or empty. The netlist's ports are the
 reference: the LEF and both models must have a pin for each of them and no
 other, beside the supplies. The check also reads the design name in the SPEF
-and the GDS, and the clock period, propagated clock and ``scan_en`` value in
-each SDC. ``make views-selftest`` spoils one view in each case of
+and the GDS, the clock period and propagated clock of each SDC, ``scan_en``
+held at 0 in the functional SDC and given 40% of the period in the shift SDC,
+and the setup and hold arcs of ``scan_en`` in both models. ``make views-selftest`` spoils one view in each case of
 ``tests/cases/views_*.sh`` and requires the check to fail on it.
 
 Clock and reset
@@ -243,3 +242,10 @@ Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]`` with ``scan_en``
 high and the shift clock at 10 ns. Each chain's polarity alternates at every
 flop, so a pattern shifted out is inverted once for each flop of the chain
 with an odd count. The SRAMs are outside the chains.
+
+``scan_en`` changes only in scan test, between the last shift and the capture
+and again after it. Like every scan port it has 40% of the shift period
+outside the block, so each change must reach the pin within 4,000 ps of the
+mean clock arrival and no earlier than that arrival. Sign-off times it in
+shift mode to every SE pin and every clock gate's test enable, for setup at SS
+and hold at FF. In the functional mode it must be held low.

@@ -55,3 +55,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024-eco-of-run-021,eco sign-off (first),10.5,0,4.1,0,0,,full ECO sign-off on the first 6_eco_hold: electrical failed on 14 load pins (12 SE pins and 2 buffer inputs) of one scan_en net at FF (worst 334.4 ps) that the touch-up route had routed again; 22 other checks passed; stopped by hand at 3286 s; eco-checks passed (SLVT 0.77%; scan shift passed)
 024-eco-of-run-021,eco slew pass and hold,10.4,0,4.1,0,0,42718,slew pass: 28 loads of 2 nets behind BUFx6f; 4 nets routed again with 0 markers; 0 pins over 320 ps; hold stage swapped none; 174984 standard cells
 024-eco-of-run-021,eco sign-off,10.4,0,4.1,0,0,42718,full run 7719 s: SIGNOFF PASS with 29 checks; worst slew 271.7 ps at SS; clock-pin slew 55.3 ps at TT; VDD 1.73% and VSS 1.86%; 115.6 mW; eco-clock insertion SS 341.2 TT 275.1 FF 245.1 ps; skew 64.7 55.8 57.7 ps; SLVT 0.77%; scan shift passed
+025-scan-enable-shift-timing,global route,33.5,,-8.7,0,,42639,rebuild of run 021 from commit 93c2e66 at eight threads; scan_en in shift mode with placement wires: setup +2017.1 ps at SS (arrival 8151.0 ps) and hold +24.3 ps at FF; the old SDC gives no path

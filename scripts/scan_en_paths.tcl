@@ -1,12 +1,13 @@
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/settings.tcl
 set platform_dir [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
-set_thread_count $flow_threads
+set_thread_count [expr {[info exists ::env(PATHS_THREADS)] ? $::env(PATHS_THREADS) : $flow_threads}]
 
 # setup at SS and hold at FF of the paths from scan_en in shift mode, for the run records; it judges nothing
 set corner $::env(PATHS_CORNER)
 set sdc [expr {[info exists ::env(PATHS_SDC)] ? $::env(PATHS_SDC) : "$project_dir/constraints/p2pr.sdc"}]
-foreach file [list $::env(PATHS_ODB) $::env(PATHS_SPEF) $sdc] {
+set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : ""}]
+foreach file [concat [list $::env(PATHS_ODB) $sdc] $spef] {
     if {![file readable $file]} { error "scan_en paths: cannot read $file" }
 }
 
@@ -21,7 +22,14 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/$sram_master.lib
 
 read_db $::env(PATHS_ODB)
-read_spef $::env(PATHS_SPEF)
+if {$spef ne ""} {
+    read_spef $spef
+} else {
+    # an unrouted stage: wires estimated from placement, as the flow does
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
 set ::SIGNOFF_MODE shift
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -1,0 +1,74 @@
+025 scan_en timed in shift mode
+===============================
+
+Both sign-off modes held ``scan_en`` by case analysis, at 0 in func and at
+1 in shift, so no corner or mode timed it to the 44,622 SE pins and the
+clock gates' test enables. The flow leaves it free for hold repair but
+drops its setup at the functional period, and the hand-off shift SDC and
+the timing models held it too. In scan test it changes between the last
+shift and the capture and again after it, with 40% of the 10 ns shift
+period outside the block, so a slow net would corrupt the first cycle
+after each change on the tester without showing in any simulation.
+
+Commit ``93c2e66`` removes the case analysis from the shift mode and keeps
+the scan input delay (4,000 ps max, 0 ps min, from the mean clock arrival).
+The functional mode still holds ``scan_en`` at 0, and the flow's branch of
+the SDC is unchanged. The hand-off shift SDC is written from the same file,
+and the timing models drop the case analysis, so ``scan_en`` keeps its
+setup and hold arcs. ``flow/views_check.py`` requires both, with two new
+failing cases. The clock check, the CI placement check and the
+updated-RC probe no longer free ``scan_en`` themselves in shift.
+
+The databases of runs 021 and 024 were not on this machine, so run 025
+rebuilds run 021's closed database from commit ``93c2e66`` (``make finish``,
+eight threads). ``make scan-en-paths`` (``scripts/scan_en_paths.tcl``)
+reports the worst paths from ``scan_en`` in shift mode, setup at SS and
+hold at FF, for the old SDC (that of commit ``ec29572``, given as
+``PATHS_SDC``) and the new one. It judges nothing. On the global-route
+database it ran with ``PATHS_ODB=build/flow/6_1_grt.odb PATHS_SPEF=``,
+which estimates the wires from placement.
+
+Global route
+------------
+
+The tree stage gave run 021's figures: registers at 291.7 to 349.8 ps at
+SS (mean 319.1 ps) and 11,240 hold buffers. Global route read setup
++33.5 ps at SS and hold -8.7 ps at FF after its repair (run 021: +36.4 and
+-9.0 ps), with no overflow and 42,639 µm² of cells (53%).
+
+On ``6_1_grt.odb``, with wires estimated from placement::
+
+    scan_en paths: SS, p2pr_before.sdc, setup
+    No paths found.
+    scan_en paths: FF, p2pr_before.sdc, hold
+    No paths found.
+
+    g_port[0].u_host_port.host_data[60]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L) 10168.13 8150.99 2017.14 (MET)
+    reset_pin_n$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  251.27  275.59   24.32 (MET)
+
+.. list-table:: Paths from ``scan_en`` in shift mode on run 025's global route
+   :header-rows: 1
+
+   * - SDC
+     - Setup at SS
+     - Hold at FF
+   * - before (held at 1)
+     - no path
+     - no path
+   * - after (timed)
+     - +2,017.1 ps, arrival 8,151.0 ps at port 0's host register SE pins
+     - +24.3 ps at ``reset_pin_n``'s SE pin
+
+The setup path starts at the mean clock arrival (319.8 ps), adds the
+4,000 ps outside and then runs 3,831 ps through a chain of about 60
+BUFx16f buffers in series, the shape that repair gave the net at the first
+placement (run 002). It meets the shift period with 2 ns to spare. The
+hold path already carries two hold buffers from the flow's repair, which
+times ``scan_en`` hold with the same 0 ps outside.
+
+Not yet run
+-----------
+
+The detailed route was in progress at the end of the session. The routed
+figures, the full sign-off of the closed database on the new SDC, the
+views, the ECO of this database and its sign-off are still to come.

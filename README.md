@@ -20,9 +20,11 @@ edge.
 
 ## Status
 
-Both databases give **SIGNOFF PASS**, and every project check passes on
-both. Release 1.0 is not marked: `make signoff` has not yet run to its end
-on a clean clone.
+The design is not signed off on the constraints of this checkout. The
+shift mode now times `scan_en` with its 40% input budget, where the SDC
+used to hold it at 1 (commit 93c2e66), and neither database has been
+signed off on that SDC yet. Both were signed off on the earlier one, which
+timed no path from `scan_en` in any mode:
 
 - Closed database (run 021, the mended clock tree): a full `signoff run
   signoff/p2pr.toml --record` gave **SIGNOFF PASS** (28 checks, 7,185 s,
@@ -33,15 +35,21 @@ on a clean clone.
   its `6_eco_hold.odb` gave **SIGNOFF PASS** (29 checks, 7,719 s,
   runs/024). `make eco-checks` passes: no banned instance, 341.2 ps of
   insertion and 64.7 ps of skew at SS, all 16 scan chains shift, SLVT
-  0.77%. Its first full sign-off had failed on 14 load pins of one
-  `scan_en` net, which the touch-up route had routed again; the ECO's new
-  slew pass (Kit update and ECO document, Slew pass) mends them.
-- `make signoff` on a clean clone of commit 5799418 started in the session
-  that closed run 024: synthesis and the flow up to global route ran, and
-  its detailed route started once run 024's sign-off had ended. The whole run
-  takes about fourteen hours, more than one session, so it is resumed from
-  its saved stages (each stage is kept when the content of its inputs is
-  unchanged). Its results are not yet compared with this README.
+  0.77%.
+
+Run 025 rebuilds run 021's database from this checkout, whose flow reads
+the same branch of the SDC as run 021's did, to sign both
+databases off on the new SDC. Its tree stage gives run 021's figures
+(registers at 291.7 to 349.8 ps at SS, 11,240 hold buffers), and its global
+route reads setup +33.5 ps at SS and hold -8.7 ps at FF after its repair,
+against run 021's +36.4 and -9.0 ps. On that global-route database, with wires estimated from
+placement, `scan_en` reaches the last SE pin 8,151 ps after the clock edge
+at SS (320 ps of mean clock arrival and 4,000 ps outside, then 3,831 ps
+through a chain of about 60 buffers in series), 2,017 ps inside the shift period, and its hold at FF is +24.3 ps.
+The old SDC reports no path from `scan_en` on the same database
+(runs/025). The routed figures, the two full sign-offs and the ECO are
+still to come, and `make signoff` has not run to its end on a clean clone,
+so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
@@ -72,6 +80,7 @@ project's scripts or the bench.
 | Target | Limit | Closed database, run 021 | ECO database, run 024 (of run 021) |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +54.0 ps, +213.7 at TT, +293.7 at FF (`full`) | +10.4 ps, +204.3 at TT, +287.4 at FF (`full`, updated rules) |
+| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | not yet signed off on the new SDC; +2,017 ps setup and +24.3 ps hold estimated at global route (run 025) | not yet timed |
 | hold | not negative | +5.8 ps at FF, +13.3 at TT, +22.1 at SS, both modes (`full`) | +4.1 ps at FF, +13.8 at TT, +22.2 at SS, both modes (`full`) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 282.1 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 271.7 ps at SS on a gate's input, 268.2 ps at FF on a buffer's input (`full`) |
 | clock-pin slew | 60 ps at TT | 55.2 ps at TT, no pin over 60 ps (`full`) | 55.3 ps at TT, no pin over 60 ps (`full`) |
@@ -123,9 +132,9 @@ open:
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
   input can reach, since no window decoder returns its own port.
-- `make signoff` has not yet run to its end on a clean clone (see
-  Status), so its results are not compared with this README, and release
-  1.0 is not marked.
+- Neither database is signed off on the SDC that times `scan_en` in shift
+  mode, and `make signoff` has not yet run to its end on a clean clone
+  (see Status), so release 1.0 is not marked.
 
 ## Tools
 
@@ -158,6 +167,7 @@ from `signoff run signoff/p2pr.toml` means signed off.
 | `make kit` | the kit update in `build/kit`: layer RC and extraction rules with 15% more capacitance on M2 to M5, and the banned-cell list from the Liberty |
 | `make eco`, `make eco-checks` | the ECO on the closed database with its touch-up, slew pass and hold stages (Kit update and ECO document), then banned cells, clock, scan shift and SLVT share on the ECO's last database (`6_eco_hold`) |
 | `make check-banned-selftest` | banned instances on the ECO database, and the cases that must fail |
+| `make scan-en-paths PATHS_ODB=...` | the worst paths from `scan_en` in shift mode, setup at SS and hold at FF, for the run records (`PATHS_SDC` for other constraints, an empty `PATHS_SPEF` for wires estimated from placement) |
 | `make updated-rc-timing UPDATED_ODB=...` | setup, hold and clock figures of a routed database on the updated extraction rules |
 | `make doc/layout.png doc/layout_eco.png` | the README's pictures of the closed and the ECO database |
 | `make power-sources` | writes the bump feed points of `signoff/p2pr.power.toml` from the power grid |
