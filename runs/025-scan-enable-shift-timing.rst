@@ -46,7 +46,7 @@ On ``6_1_grt.odb``, with wires estimated from placement::
     g_port[0].u_host_port.host_data[60]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L) 10168.13 8150.99 2017.14 (MET)
     reset_pin_n$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  251.27  275.59   24.32 (MET)
 
-.. list-table:: Paths from ``scan_en`` in shift mode on run 025's global route
+.. list-table:: Paths from ``scan_en`` in shift mode on run 025's global route, with placement wires
    :header-rows: 1
 
    * - SDC
@@ -66,9 +66,35 @@ placement (run 002). It meets the shift period with 2 ns to spare. The
 hold path already carries two hold buffers from the flow's repair, which
 times ``scan_en`` hold with the same 0 ps outside.
 
+Detailed route
+--------------
+
+The detailed route ended with 0 markers in 10,832 s, twice run 021's
+5,275 s on this slower machine, part of it beside a CI run. On
+``6_route.odb``, before the routed repair, ``make views-selftest
+VIEWS_ODB=build/flow/6_route.odb VIEWS_OUT=build/views-route`` wrote all
+nine views and passed, and each of its five cases failed as it must,
+the two new ones included::
+
+    views: all 9 views in /work/main/build/views-route, with the 3327 ports of p2pr
+    views_liberty_scan_en_untimed: failed on p2pr_fast.lib: no setup_rising arc on scan_en as expected
+    views_shift_sdc_scan_en_held: failed on p2pr_shift.sdc: scan_en held at 1 as expected
+
+The shift SDC keeps ``scan_en``'s input delay (4,000 ps max and 0 ps min
+from the register clock pin nearest the mean arrival) and holds it at no
+value. The functional SDC holds it at 0. The slow model gives ``scan_en`` a
+setup constraint of 3,644.6 ps (rising) and 3,701.8 ps (falling) to
+``clk``. The mean clock arrival reads 304.0 ps at SS and 213.2 ps at FF.
+
+``make scan-en-paths`` on ``6_route.odb`` with that SPEF gives setup
++1,722.6 ps at SS (arrival 8,451.6 ps at port 0's host registers) and hold
++21.8 ps at FF (``reset_pin_n``'s SE pin). The routed wires cost 295 ps of
+the global-route estimate's setup margin and 2.5 ps of its hold margin.
+
 Not yet run
 -----------
 
-The detailed route was in progress at the end of the session. The routed
-figures, the full sign-off of the closed database on the new SDC, the
-views, the ECO of this database and its sign-off are still to come.
+The routed repair stage was running at the end of the session. The final
+database's figures, the full sign-off of the closed database on the new
+SDC, its views, the ECO of this database and its sign-off are still to
+come.

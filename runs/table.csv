@@ -56,3 +56,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024-eco-of-run-021,eco slew pass and hold,10.4,0,4.1,0,0,42718,slew pass: 28 loads of 2 nets behind BUFx6f; 4 nets routed again with 0 markers; 0 pins over 320 ps; hold stage swapped none; 174984 standard cells
 024-eco-of-run-021,eco sign-off,10.4,0,4.1,0,0,42718,full run 7719 s: SIGNOFF PASS with 29 checks; worst slew 271.7 ps at SS; clock-pin slew 55.3 ps at TT; VDD 1.73% and VSS 1.86%; 115.6 mW; eco-clock insertion SS 341.2 TT 275.1 FF 245.1 ps; skew 64.7 55.8 57.7 ps; SLVT 0.77%; scan shift passed
 025-scan-enable-shift-timing,global route,33.5,,-8.7,0,,42639,rebuild of run 021 from commit 93c2e66 at eight threads; scan_en in shift mode with placement wires: setup +2017.1 ps at SS (arrival 8151.0 ps) and hold +24.3 ps at FF; the old SDC gives no path
+025-scan-enable-shift-timing,detailed route,,,,0,0,,detailed route 0 markers in 10832 s; scan_en in shift mode on the extracted 6_route: setup +1722.6 ps at SS (arrival 8451.6 ps) and hold +21.8 ps at FF; views-selftest on 6_route passed with its 5 cases

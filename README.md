@@ -46,9 +46,12 @@ against run 021's +36.4 and -9.0 ps. On that global-route database, with wires e
 placement, `scan_en` reaches the last SE pin 8,151 ps after the clock edge
 at SS (320 ps of mean clock arrival and 4,000 ps outside, then 3,831 ps
 through a chain of about 60 buffers in series), 2,017 ps inside the shift period, and its hold at FF is +24.3 ps.
-The old SDC reports no path from `scan_en` on the same database
-(runs/025). The routed figures, the two full sign-offs and the ECO are
-still to come, and `make signoff` has not run to its end on a clean clone,
+The old SDC reports no path from `scan_en` on the same database. The
+detailed route ended with 0 markers, and on its extraction, before the
+routed repair, `scan_en` reads +1,722.6 ps of setup at SS and +21.8 ps of
+hold at FF. The views of that database pass their check, with the shift
+SDC timing `scan_en` and its arcs in both models (runs/025). The final
+database, the two full sign-offs and the ECO are still to come, and `make signoff` has not run to its end on a clean clone,
 so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
@@ -80,7 +83,7 @@ project's scripts or the bench.
 | Target | Limit | Closed database, run 021 | ECO database, run 024 (of run 021) |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +54.0 ps, +213.7 at TT, +293.7 at FF (`full`) | +10.4 ps, +204.3 at TT, +287.4 at FF (`full`, updated rules) |
-| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | not yet signed off on the new SDC; +2,017 ps setup and +24.3 ps hold estimated at global route (run 025) | not yet timed |
+| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | not yet signed off on the new SDC; +1,722.6 ps setup and +21.8 ps hold on the detailed route before its repair (run 025, `make scan-en-paths`) | not yet timed |
 | hold | not negative | +5.8 ps at FF, +13.3 at TT, +22.1 at SS, both modes (`full`) | +4.1 ps at FF, +13.8 at TT, +22.2 at SS, both modes (`full`) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 282.1 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 271.7 ps at SS on a gate's input, 268.2 ps at FF on a buffer's input (`full`) |
 | clock-pin slew | 60 ps at TT | 55.2 ps at TT, no pin over 60 ps (`full`) | 55.3 ps at TT, no pin over 60 ps (`full`) |
