@@ -91,10 +91,128 @@ setup constraint of 3,644.6 ps (rising) and 3,701.8 ps (falling) to
 +21.8 ps at FF (``reset_pin_n``'s SE pin). The routed wires cost 295 ps of
 the global-route estimate's setup margin and 2.5 ps of its hold margin.
 
+Routed repair and final database
+--------------------------------
+
+``make finish`` went on from the kept stages (log ``build/finish-025b.log``).
+
+.. list-table:: Run 025 from the detailed route to the final database
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - routed database on its extraction (repair stage's first report)
+     - setup +47.2 ps at SS, hold -10.1 ps at FF; registers 294.0 to 362.0
+       ps late at SS, mean 327.4 ps; register clock-pin slew up to 79.7 ps,
+       184 pins over 72 ps
+   * - post-route repair (673 s)
+     - 2 leaf nets split (two BUFx16f leaves of 30 registers, 58.0 and
+       67.9 ps at SS; run 021 split 1); 144 slew buffers on 127 nets and 5
+       cells resized; 1,434 hold buffers; hold +8.0 ps at FF on estimates;
+       1,585 cells new, resized or moved
+   * - repair route, every net from its guide
+     - 0 markers, 10,793 s (run 021: 4,676 s on the faster machine)
+   * - touch-up on the repaired database's extraction (427 s)
+     - no hold miss (+5.0 ps at FF); no cell changed, nothing to route
+   * - final database (524 s)
+     - setup +46.6 ps at SS, hold +5.0 ps at FF (the flow's two-corner
+       session); 42,760 µm² of cells, 53%
+
+``scan_en`` on the final database
+---------------------------------
+
+``make scan-en-paths`` on ``6_final.odb`` with its ``6_final.spef``, and
+again with ``PATHS_SDC`` set to the SDC of commit ``ec29572``::
+
+    scan_en paths: SS, p2pr_before.sdc, setup
+    No paths found.
+    scan_en paths: FF, p2pr_before.sdc, hold
+    No paths found.
+
+    scan_en paths: SS, p2pr.sdc, setup
+    g_port[0].u_host_port.host_data[92]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L) 10172.71 8456.55 1716.16 (MET)
+    scan_en paths: FF, p2pr.sdc, hold
+    reset_pin_n$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  252.97  279.16   26.19 (MET)
+
+.. list-table:: Paths from ``scan_en`` in shift mode on run 025's final database, extracted
+   :header-rows: 1
+
+   * - SDC
+     - Setup at SS
+     - Hold at FF
+   * - before (held at 1)
+     - no path
+     - no path
+   * - after (timed)
+     - +1,716.2 ps, arrival 8,456.6 ps at port 0's host register SE pins
+     - +26.2 ps at ``reset_pin_n``'s SE pin
+
+The setup path starts at 327.3 ps of clock arrival, adds the 4,000 ps
+outside, and then passes 3 BUFx2 (two of them hold buffers) and 60
+BUFx16f in series. Both paths meet with margin, so no ECO stage for
+``scan_en`` is needed on this database.
+
+Project checks on the final database
+------------------------------------
+
+.. list-table:: Run 025's closed database, project checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-clock``
+     - **passed**: insertion 335.6 ps and skew 62.2 ps at SS, 270.7 and
+       54.3 ps at TT, 238.8 and 54.1 ps at FF, the same in both modes;
+       registers 273.4 to 335.6 ps and SRAM clock pins 296.9 to 315.9 ps at
+       SS
+   * - ``make check-clock-selftest``
+     - its two cases fail as they must
+   * - ``make check-cells-selftest``
+     - SLVT 0.77% (1,344 cells), no SLVT flop; 174,752 standard cells
+       besides tap, fill and decap; its two cases fail as they must
+   * - ``make scan-shift-selftest``
+     - all 16 chains (2,788 or 2,789 flops) shift in order through the
+       final netlist; its three cases fail as they must
+   * - ``make views-selftest``
+     - all nine views with the 3,327 ports; mean clock arrival 304.0 ps at
+       SS and 213.2 ps at FF in both modes; its five cases fail as they
+       must
+   * - ``make check-floorplan-selftest``, ``make check-port-reference-selftest``
+     - passed on the placed and the tree database, and their cases fail as
+       they must
+   * - ``make xcheck xcheck-selftest depth-sweep-selftest``
+     - passed, and their cases fail as they must
+
+Sign-off
+--------
+
+The full ``signoff run signoff/p2pr.toml --record`` on this final database
+started once it was written (log ``build/signoff-025.log``). Its verdict is
+not yet recorded.
+
+ECO of this database
+--------------------
+
+``make eco THREADS=8`` ran its extraction and ECO stage beside the sign-off
+and was stopped as its route began, since the route's 30 GB and the
+sign-off's 23 GB do not fit side by side; both stages are kept.
+
+.. list-table:: Run 025's ECO, first stages
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - final database on the updated extraction rules (the ECO's own
+       session)
+     - setup -1.7 ps at SS, hold +5.0 ps at FF (run 021's: +1.0 and +6.1)
+   * - ECO stage (542 s)
+     - 13,141 banned inverters, buffers and flops swapped; 43 gates of more
+       than four inputs split; 433 cells added in all; setup +27.7 ps at SS
+       and hold +5.1 ps at FF on estimates; 9,515 cells moved and 43
+       removed in the except list
+
 Not yet run
 -----------
 
-The routed repair stage was running at the end of the session. The final
-database's figures, the full sign-off of the closed database on the new
-SDC, its views, the ECO of this database and its sign-off are still to
-come.
+The ECO's route, touch-up, slew pass and hold stage, its checks, views,
+``scan_en`` figures and full sign-off are still to come.

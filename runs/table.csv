@@ -57,3 +57,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024-eco-of-run-021,eco sign-off,10.4,0,4.1,0,0,42718,full run 7719 s: SIGNOFF PASS with 29 checks; worst slew 271.7 ps at SS; clock-pin slew 55.3 ps at TT; VDD 1.73% and VSS 1.86%; 115.6 mW; eco-clock insertion SS 341.2 TT 275.1 FF 245.1 ps; skew 64.7 55.8 57.7 ps; SLVT 0.77%; scan shift passed
 025-scan-enable-shift-timing,global route,33.5,,-8.7,0,,42639,rebuild of run 021 from commit 93c2e66 at eight threads; scan_en in shift mode with placement wires: setup +2017.1 ps at SS (arrival 8151.0 ps) and hold +24.3 ps at FF; the old SDC gives no path
 025-scan-enable-shift-timing,detailed route,,,,0,0,,detailed route 0 markers in 10832 s; scan_en in shift mode on the extracted 6_route: setup +1722.6 ps at SS (arrival 8451.6 ps) and hold +21.8 ps at FF; views-selftest on 6_route passed with its 5 cases
+025-scan-enable-shift-timing,final,46.6,0,5.0,0,0,42760,repair: 2 leaf splits; 144 slew buffers on 127 nets; 1434 hold buffers; repair route 0 markers in 10793 s; touch-up changed nothing; scan_en in shift mode on the extracted 6_final: setup +1716.2 ps at SS (arrival 8456.6 ps) and hold +26.2 ps at FF; old SDC no path; check-clock insertion SS 335.6 TT 270.7 FF 238.8 ps; skew 62.2 54.3 54.1 ps; SLVT 0.77%; scan shift passed; views-selftest passed
+025-scan-enable-shift-timing,eco stage,27.7,,5.1,0,,,ECO of run 025's final database: on the updated rules before it setup -1.7 ps at SS and hold +5.0 ps at FF; 13141 banned cells swapped; 43 gates split; 433 cells added; estimates after repair; route not yet run

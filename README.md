@@ -38,21 +38,21 @@ timed no path from `scan_en` in any mode:
   0.77%.
 
 Run 025 rebuilds run 021's database from this checkout, whose flow reads
-the same branch of the SDC as run 021's did, to sign both
-databases off on the new SDC. Its tree stage gives run 021's figures
-(registers at 291.7 to 349.8 ps at SS, 11,240 hold buffers), and its global
-route reads setup +33.5 ps at SS and hold -8.7 ps at FF after its repair,
-against run 021's +36.4 and -9.0 ps. On that global-route database, with wires estimated from
-placement, `scan_en` reaches the last SE pin 8,151 ps after the clock edge
-at SS (320 ps of mean clock arrival and 4,000 ps outside, then 3,831 ps
-through a chain of about 60 buffers in series), 2,017 ps inside the shift period, and its hold at FF is +24.3 ps.
-The old SDC reports no path from `scan_en` on the same database. The
-detailed route ended with 0 markers, and on its extraction, before the
-routed repair, `scan_en` reads +1,722.6 ps of setup at SS and +21.8 ps of
-hold at FF. The views of that database pass their check, with the shift
-SDC timing `scan_en` and its arcs in both models (runs/025). The final
-database, the two full sign-offs and the ECO are still to come, and `make signoff` has not run to its end on a clean clone,
-so release 1.0 is not marked.
+the same branch of the SDC as run 021's did, to sign both databases off on
+the new SDC. Its final database reads setup +46.6 ps at SS and hold +5.0 ps
+at FF in the flow's session (run 021: +54.3 and +6.1 ps), with 42,760 µm²
+of cells (53%), and `make check-clock` passes: 335.6 ps of insertion and
+62.2 ps of skew at SS. On its extraction, `scan_en` in shift mode reaches
+the last SE pin 8,456.6 ps after the clock edge at SS (327 ps of clock
+arrival and 4,000 ps outside, then 63 buffers in series), which leaves
++1,716.2 ps of setup, and its hold at FF is +26.2 ps; the old SDC reports
+no path from `scan_en` on the same database (`make scan-en-paths`). The
+project's checks pass on it, and its views pass their check with the shift
+SDC timing `scan_en` and its arcs in both models (runs/025).
+Its full `signoff run signoff/p2pr.toml --record` is not yet recorded.
+The ECO of this database has run its extraction and ECO stage; its route,
+later stages and sign-off are still to come, and `make signoff` has not
+run to its end on a clean clone, so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
@@ -83,7 +83,7 @@ project's scripts or the bench.
 | Target | Limit | Closed database, run 021 | ECO database, run 024 (of run 021) |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +54.0 ps, +213.7 at TT, +293.7 at FF (`full`) | +10.4 ps, +204.3 at TT, +287.4 at FF (`full`, updated rules) |
-| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | not yet signed off on the new SDC; +1,722.6 ps setup and +21.8 ps hold on the detailed route before its repair (run 025, `make scan-en-paths`) | not yet timed |
+| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | not yet signed off on the new SDC; +1,716.2 ps setup at SS and +26.2 ps hold at FF on run 025's final database, extracted (`make scan-en-paths`), where the old SDC gives no path | not yet timed |
 | hold | not negative | +5.8 ps at FF, +13.3 at TT, +22.1 at SS, both modes (`full`) | +4.1 ps at FF, +13.8 at TT, +22.2 at SS, both modes (`full`) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 282.1 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 271.7 ps at SS on a gate's input, 268.2 ps at FF on a buffer's input (`full`) |
 | clock-pin slew | 60 ps at TT | 55.2 ps at TT, no pin over 60 ps (`full`) | 55.3 ps at TT, no pin over 60 ps (`full`) |
