@@ -187,8 +187,37 @@ Sign-off
 --------
 
 The full ``signoff run signoff/p2pr.toml --record`` on this final database
-started once it was written (log ``build/signoff-025.log``). Its verdict is
-not yet recorded.
+started once it was written (log ``build/signoff-025.log``), beside the
+project checks and the ECO's first stages, and gave **SIGNOFF PASS** with 28
+checks in 14,544 s; the shift mode's and the functional mode's timing
+audits took about 70 minutes each on one core. It recorded its figures in
+runs/signoff.csv::
+
+    SIGNOFF PASS p2pr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Run 025's closed database, full sign-off
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - setup
+     - +46.8 ps at SS (from ``host1_ready``), +209.0 at TT, +290.0 at FF in
+       func; in shift +1,716.2 ps at SS, on the ``scan_en`` path above
+   * - hold, both modes
+     - +5.0 ps at FF (into an SRAM of port 2), +14.5 at TT, +23.1 at SS
+   * - slew
+     - no miss; worst 288.4 ps at FF on a clock gate copy's SE pin
+   * - register clock-pin slew at TT
+     - 55.0 ps, no pin over 60 ps
+   * - port skew at SS, func
+     - 28.1 ps against 62.5 ps, mean register arrival 304 ps
+   * - static drop
+     - 1.73% on VDD (12.1 mV), 1.77% on VSS (12.4 mV); 114.5 mW
+   * - coverage, mutants
+     - 100% of lines and 99.7% of branches; 29 of 30 and 20 of 20
+   * - DRC, LVS, routing, placement, gate-level bench, equivalence,
+       crossings, exceptions, constrained, SDC
+     - passed
 
 ECO of this database
 --------------------

@@ -1,18 +1,18 @@
 name,figure,value
 p2pr,bench_pair_cycles,77
 p2pr,bench_release_cycles,4
-p2pr,cell_area_um2,30038.3
+p2pr,cell_area_um2,30056.3
 p2pr,core_area_um2,80971.5
 p2pr,die_area_um2,82239.9
 p2pr,excepted_endpoints,0
 p2pr,exceptions,1
-p2pr,hold_slack_ns,0.005845
+p2pr,hold_slack_ns,0.005028
 p2pr,period_ns,1.25
-p2pr,power_mw,114.437
-p2pr,setup_slack_ns,0.054014
+p2pr,power_mw,114.457
+p2pr,setup_slack_ns,0.046841
 p2pr,synth_cells,154100
-p2pr,timed_endpoints,194098
-p2pr,wire_length_um,1.76083e+06
+p2pr,timed_endpoints,242235
+p2pr,wire_length_um,1.76153e+06
 p2pr_eco,bench_pair_cycles,77
 p2pr_eco,bench_release_cycles,4
 p2pr_eco,cell_area_um2,30268.8

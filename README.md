@@ -12,7 +12,7 @@ with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 ![ECO database of run 024](doc/layout_eco.png)
 
 The picture is the ECO database of run 024, the kit update taken on run
-021's closed database (`doc/layout.png` shows the closed database): the
+021's closed database (`doc/layout.png` shows run 025's closed database, its rebuild): the
 eight SRAMs of the destination queues, ports 0 to 3 along the south edge
 and 4 to 7 along the north edge, the crossbar band between them, the host
 streams on the east edge, and configuration, clock and scan on the west
@@ -20,11 +20,12 @@ edge.
 
 ## Status
 
-The design is not signed off on the constraints of this checkout. The
-shift mode now times `scan_en` with its 40% input budget, where the SDC
-used to hold it at 1 (commit 93c2e66), and neither database has been
-signed off on that SDC yet. Both were signed off on the earlier one, which
-timed no path from `scan_en` in any mode:
+The closed database is signed off on the constraints of this checkout, the
+ECO database not yet. The shift mode now times `scan_en` with its 40%
+input budget, where the SDC used to hold it at 1 (commit 93c2e66). Run
+025's closed database passes on that SDC (below); both earlier databases
+were signed off on the earlier one, which timed no path from `scan_en` in
+any mode:
 
 - Closed database (run 021, the mended clock tree): a full `signoff run
   signoff/p2pr.toml --record` gave **SIGNOFF PASS** (28 checks, 7,185 s,
@@ -49,7 +50,8 @@ arrival and 4,000 ps outside, then 63 buffers in series), which leaves
 no path from `scan_en` on the same database (`make scan-en-paths`). The
 project's checks pass on it, and its views pass their check with the shift
 SDC timing `scan_en` and its arcs in both models (runs/025).
-Its full `signoff run signoff/p2pr.toml --record` is not yet recorded.
+Its full `signoff run signoff/p2pr.toml --record` gave **SIGNOFF PASS**
+(28 checks, 14,544 s, runs/025), the shift mode timing `scan_en`.
 The ECO of this database has run its extraction and ECO stage; its route,
 later stages and sign-off are still to come, and `make signoff` has not
 run to its end on a clean clone, so release 1.0 is not marked.
@@ -69,10 +71,12 @@ a review finding or a failing test.
 
 ### Targets
 
-The closed database's figures are run 021's, from the flow at commit
-fdbf928 (its stages up to global route built at commit 1d601db, whose
-inputs are the same) and its full `signoff run` (`full`, SIGNOFF PASS).
-The ECO database's are run 024's, the ECO of run 021's closed database:
+The closed database's figures are run 025's, run 021's flow rebuilt from
+commit 93c2e66 (its stages up to the detailed route) and 639e53a (the rest,
+with the same inputs), and its full `signoff run` on the SDC that times
+`scan_en` in shift mode (`full`, SIGNOFF PASS). The ECO database's are run
+024's, signed off on the earlier SDC, which timed no path from `scan_en`:
+the ECO of run 021's closed database,
 its ECO, touch-up and first hold stage at commit 975ac32 (scripts
 unchanged since), then the slew pass and the hold stage again at commit
 5799418, timed on the kit update's extraction rules, with its full
@@ -80,30 +84,30 @@ unchanged since), then the slew pass and the hold stage again at commit
 marks a figure from `signoff run --only`; the others come from the
 project's scripts or the bench.
 
-| Target | Limit | Closed database, run 021 | ECO database, run 024 (of run 021) |
+| Target | Limit | Closed database, run 025 | ECO database, run 024 (of run 021) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +54.0 ps, +213.7 at TT, +293.7 at FF (`full`) | +10.4 ps, +204.3 at TT, +287.4 at FF (`full`, updated rules) |
-| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | not yet signed off on the new SDC; +1,716.2 ps setup at SS and +26.2 ps hold at FF on run 025's final database, extracted (`make scan-en-paths`), where the old SDC gives no path | not yet timed |
-| hold | not negative | +5.8 ps at FF, +13.3 at TT, +22.1 at SS, both modes (`full`) | +4.1 ps at FF, +13.8 at TT, +22.2 at SS, both modes (`full`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 282.1 ps at FF on a clock gate's SE pin (`full`) | no miss; worst slew 271.7 ps at SS on a gate's input, 268.2 ps at FF on a buffer's input (`full`) |
-| clock-pin slew | 60 ps at TT | 55.2 ps at TT, no pin over 60 ps (`full`) | 55.3 ps at TT, no pin over 60 ps (`full`) |
-| clock insertion delay | 350 ps at every corner | 334.6 ps at SS, 270.0 at TT, 241.4 at FF, SRAM clock pins included (`make check-clock`) | 341.2 ps at SS, 275.1 at TT, 245.1 at FF, SRAM clock pins included (`make eco-clock`, updated rules) |
-| clock skew | 80 ps at every corner | 61.4 ps at SS, 53.5 at TT, 56.7 at FF | 64.7 ps at SS, 55.8 at TT, 57.7 at FF |
+| setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +46.8 ps, +209.0 at TT, +290.0 at FF (`full`) | +10.4 ps, +204.3 at TT, +287.4 at FF (`full`, updated rules) |
+| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | +1,716.2 ps setup at SS (`full`), +26.2 ps hold at FF (`make scan-en-paths`); the old SDC gives no path | not yet timed |
+| hold | not negative | +5.0 ps at FF, +14.5 at TT, +23.1 at SS, both modes (`full`) | +4.1 ps at FF, +13.8 at TT, +22.2 at SS, both modes (`full`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 288.4 ps at FF on a clock gate copy's SE pin (`full`) | no miss; worst slew 271.7 ps at SS on a gate's input, 268.2 ps at FF on a buffer's input (`full`) |
+| clock-pin slew | 60 ps at TT | 55.0 ps at TT, no pin over 60 ps (`full`) | 55.3 ps at TT, no pin over 60 ps (`full`) |
+| clock insertion delay | 350 ps at every corner | 335.6 ps at SS, 270.7 at TT, 238.8 at FF, SRAM clock pins included (`make check-clock`) | 341.2 ps at SS, 275.1 at TT, 245.1 at FF, SRAM clock pins included (`make eco-clock`, updated rules) |
+| clock skew | 80 ps at every corner | 62.2 ps at SS, 54.3 at TT, 54.1 at FF | 64.7 ps at SS, 55.8 at TT, 57.7 at FF |
 | scan shift | 16 chains | all 44,622 flops in 16 chains of 2,788 or 2,789 shift in order through the final netlist | all 44,622 flops shift in order through the ECO netlist, against the closed database's chain list |
 | gate-level workload | every bench run on the final netlist | passed (`full`) | passed, 24 items (`full`) |
-| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (run 018's synthesis, as run 020's); 174,516 standard cells routed besides tap, fill and decap | 174,984 standard cells besides tap, fill and decap: 511 added (366 slew and 48 hold buffers, 10 load-split buffers, 1 clock leaf copy, 43 gates split into two cells each) and the 43 split gates removed |
-| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,742 µm² of cells, 53% | unchanged; 42,718 µm², 53% |
+| instances | the measured size, about 141,000 cells besides buffers and ties at `STAGE_DEPTH` 1 (the Specification, Sizing); sign-off ceiling 1.5 × 100,000 | 141,223 cells besides buffers and ties after synthesis (run 018's synthesis, as run 020's); 174,752 standard cells routed besides tap, fill and decap | 174,984 standard cells besides tap, fill and decap: 511 added (366 slew and 48 hold buffers, 10 load-split buffers, 1 clock leaf copy, 43 gates split into two cells each) and the 43 split gates removed |
+| outline | 1.6:1 at 50%, fixed at RTL freeze | 362.61 × 226.80 µm as frozen; 42,760 µm² of cells, 53% | unchanged; 42,718 µm², 53% |
 | pins, pin order, SRAM places | as planned, then frozen for the ECO | floorplan check passed on the placed database | frozen pins, pin order, outline and placement pass (`full`), with the ECO's except list of 9,554 cells: 9,497 that it widened and moved, 14 clock gates that the touch-up made larger and moved, and the 43 split gates |
 | signal layers | M1 to M7 | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) | routed on M2 to M7, 0 router markers; routing and LVS pass (`full`) |
-| SLVT share | at most 35% of instances | 0.77% (1,343 cells, clock buffers); no SLVT flop | 0.77% (1,344 cells, the clock buffers and one leaf copy); no SLVT flop |
+| SLVT share | at most 35% of instances | 0.77% (1,344 cells, clock buffers); no SLVT flop | 0.77% (1,344 cells, the clock buffers and one leaf copy); no SLVT flop |
 | banned cells of the kit update | none on the ECO database | not counted on the closed database | none (`make check-banned-selftest`); 13,142 banned inverters, buffers and flops swapped and 43 gates of more than four inputs split |
-| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 1.78% on VSS (12.5 mV) (`full`) | 1.73% on VDD (12.1 mV), 1.86% on VSS (13.0 mV) (`full`) |
+| static IR drop | 3% per rail | 1.73% on VDD (12.1 mV), 1.77% on VSS (12.4 mV) (`full`) | 1.73% on VDD (12.1 mV), 1.86% on VSS (13.0 mV) (`full`) |
 | DRC | the kit's deck, no class beyond a stock block's | passed (`full`) | passed (`full`) |
 | LVS | every pin and port on its net | passed (`full`) | passed (`full`) |
 | peer and host write pair | at most 100 cycles | 77, and 77 at every `STAGE_DEPTH` from 1 to 4 (bench `test=workload`) | same RTL |
 | flush ack to released host beat | at most 5 cycles | 4 (bench `test=release`) | same RTL |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 021 `full`, and CI) | same RTL; passed (`full`) |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 021 `full`, and CI) | same RTL; passed (`full`) |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (run 025 `full`, and CI) | same RTL; passed (`full`) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (run 025 `full`, and CI) | same RTL; passed (`full`) |
 
 Earlier figures stand in the run table (`runs/table.csv`): run 023, the
 ECO of run 020's closed database, passed sign-off too (setup +7.0 ps, hold
@@ -124,8 +128,9 @@ open:
   (runs 014 and 015), a tree built by script from the pin (run 017, at the
   tree stage), and clock gates cloned down to clusters of their registers
   (runs 018 to 020, and their ECO in runs 022 and 023). The plan's 320 ps
-  aim for the first closure is missed by 14.6 ps (334.6 ps at SS); the
-  350 ps limit is met on both databases.
+  aim for the first closure is missed by 14.6 ps on run 021 (334.6 ps at
+  SS) and by 15.6 ps on its rebuild, run 025 (335.6 ps); the 350 ps limit
+  is met on every database.
 - The ECO's touch-up route reruns the router over the whole database and
   stopped twice with DRT-1231 on pins far from any change before it
   routed (runs/023); `eco/touchup_route.sh` retries at most three times,
@@ -135,8 +140,8 @@ open:
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
   input can reach, since no window decoder returns its own port.
-- Neither database is signed off on the SDC that times `scan_en` in shift
-  mode, and `make signoff` has not yet run to its end on a clean clone
+- The ECO database is not yet signed off on the SDC that times `scan_en`
+  in shift mode (run 025's closed database is), and `make signoff` has not yet run to its end on a clean clone
   (see Status), so release 1.0 is not marked.
 
 ## Tools
