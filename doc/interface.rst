@@ -115,8 +115,8 @@ A memory write has Fmt 010 (3DW) or 011 (4DW) and Type 00000. A 3DW address
 has zeros in bits [63:32]. A Length of 0 means 1024 double words. A memory
 write must have exactly 1 + ⌈(Length + TD) / 4⌉ beats. The largest TLP has 18
 beats, which is a 256-byte write with a digest. Root ports send no payload
-over 256 bytes, and what the unit does with a TLP that carries more is not
-defined.
+over 256 bytes. What the unit does with a memory write whose Length is over 64
+and whose beat count meets the formula in at most 18 beats is not defined.
 
 A TLP is dropped whole, and the sticky framing flag of its ingress port is
 set, in these cases:
