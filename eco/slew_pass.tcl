@@ -4,8 +4,8 @@ set kit_dir $::env(KIT_DIR)
 set eco_out $::env(ECO_OUT)
 
 # Slew pass on the touched-up ECO database (from run 024)
-# Run 024's sign-off read 14 SE pins of one scan_en net in port 2's staging buffer over the 320 ps limit at FF (worst
-# 334.4 ps), 7 at TT and 3 at SS. The touch-up had judged that net on the routed ECO database's extraction at 220.6 ps
+# Run 024's sign-off read 14 load pins (12 SE pins and 2 buffer inputs) of one scan_en net in port 2's staging buffer
+# over the 320 ps limit at FF (worst 334.4 ps), 7 at TT and 3 at SS. The touch-up had judged that net on the routed ECO database's extraction at 220.6 ps
 # and left it; its clock gates were made larger and moved by the touch-up, so the touch-up route took its wire up
 # and routed it again. The new wire adds 2.2 fF (33.9 to 36.2 fF) but is slower: its BUFx24 driver puts out 57.4 ps,
 # and the loads see 334 ps. Here the touch-up's rule is applied once more to the touch-up's own extraction: load
