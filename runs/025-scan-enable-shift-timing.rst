@@ -224,9 +224,14 @@ ECO of this database
 
 ``make eco THREADS=8`` ran its extraction and ECO stage beside the sign-off
 and was stopped as its route began, since the route's 30 GB and the
-sign-off's 23 GB do not fit side by side; both stages are kept.
+sign-off's 23 GB do not fit side by side; both stages were kept. The next
+session ran ``make eco THREADS=8`` again on the kept stages (log
+``build/eco-025b.log``); its later stages read the files of commit
+``cd5a893``. Its scripts are run 024's but for a comment in the slew pass,
+and the SDC differs from run 024's only in the sign-off shift mode, which
+the ECO's stages do not read.
 
-.. list-table:: Run 025's ECO, first stages
+.. list-table:: Run 025's ECO
    :header-rows: 1
 
    * - Stage
@@ -239,9 +244,24 @@ sign-off's 23 GB do not fit side by side; both stages are kept.
        than four inputs split; 433 cells added in all; setup +27.7 ps at SS
        and hold +5.1 ps at FF on estimates; 9,515 cells moved and 43
        removed in the except list
+   * - ECO route, every net from its guide
+     - 0 markers, 13,825 s in all, peak 29.9 GB (run 024: 5,652 s on the
+       faster machine); setup +14.5 ps at SS, hold +4.1 ps at FF on the
+       updated rules (the flow's two-corner session); 42,988 µm² of cells,
+       53%
+   * - touch-up (global route, 430 s)
+     - 127 load pins over 272 ps on 9 nets, put behind 9 new buffers; no
+       leaf split; 18 clock gates ICGx2 to ICGx4 (14 of them moved); no
+       hold miss; 27 cells new, resized or moved; 77 nets to route again;
+       9,572 cells in the except list
+   * - touch-up route, attempt 1
+     - stopped after 28 minutes with DRT-1231 on one pin far from any
+       change, ``u_config_regs.g_port[3].base_low_value[1]$_DFF_P_/SI``;
+       ``eco/touchup_route.sh`` freed the nets of its cell and began the
+       second attempt
 
 Not yet run
 -----------
 
-The ECO's route, touch-up, slew pass and hold stage, its checks, views,
-``scan_en`` figures and full sign-off are still to come.
+The ECO's touch-up route (second attempt), slew pass and hold stage, its
+checks, views, ``scan_en`` figures and full sign-off are still to come.

@@ -52,9 +52,11 @@ project's checks pass on it, and its views pass their check with the shift
 SDC timing `scan_en` and its arcs in both models (runs/025).
 Its full `signoff run signoff/p2pr.toml --record` gave **SIGNOFF PASS**
 (28 checks, 14,544 s, runs/025), the shift mode timing `scan_en`.
-The ECO of this database has run its extraction and ECO stage; its route,
-later stages and sign-off are still to come, and `make signoff` has not
-run to its end on a clean clone, so release 1.0 is not marked.
+The ECO of this database has run its extraction, ECO stage and route (0
+markers, setup +14.5 ps at SS and hold +4.1 ps at FF on the updated rules,
+runs/025); its touch-up, slew pass, hold stage, checks and sign-off are
+still to come, and `make signoff` has not run to its end on a clean clone,
+so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
