@@ -259,9 +259,14 @@ the ECO's stages do not read.
        change, ``u_config_regs.g_port[3].base_low_value[1]$_DFF_P_/SI``;
        ``eco/touchup_route.sh`` freed the nets of its cell and began the
        second attempt
+   * - touch-up route, attempt 2
+     - stopped at 70% of the first pass with DRT-1231 on two other pins
+       far from any change, ``g_port[6].u_staging_buffer.g_row[2].value[92]$_DFF_P_/SE``
+       and ``g_port[3].u_staging_buffer.g_row[19].value[15]$_DFF_P_/D``;
+       the third and last attempt frees the nets of all three cells
 
 Not yet run
 -----------
 
-The ECO's touch-up route (second attempt), slew pass and hold stage, its
+The ECO's touch-up route (third attempt), slew pass and hold stage, its
 checks, views, ``scan_en`` figures and full sign-off are still to come.
