@@ -264,9 +264,74 @@ the ECO's stages do not read.
        far from any change, ``g_port[6].u_staging_buffer.g_row[2].value[92]$_DFF_P_/SE``
        and ``g_port[3].u_staging_buffer.g_row[19].value[15]$_DFF_P_/D``;
        the third and last attempt frees the nets of all three cells
+   * - touch-up route, attempt 3
+     - passed: 92 nets without a wire (15 of them freed on the three
+       cells), 0 violations after the repair passes (1,526 after the
+       first), 0 markers; with fill, GDS and extraction the stage took
+       9,525 s over its three attempts; setup +14.5 ps at SS, hold +4.1 ps
+       at FF; 42,989 µm² of cells, 53%
+   * - slew pass (853 s)
+     - 4 pins over 272 ps, all of them output ports (``scan_out[6]``
+       322.1 ps, ``scan_out[4]`` 319.4, ``scan_out[12]`` 312.2,
+       ``scan_out[11]`` 272.1, each at its worst corner with the SDC's
+       4 fF load), which the pass leaves to their drivers; no load pin
+       over 272 ps, no cell new, nothing routed again
+   * - hold stage (821 s)
+     - no register swapped; ``6_eco_hold``: setup +14.5 ps at SS, hold
+       +4.1 ps at FF
+
+``scan_en`` on the ECO database
+-------------------------------
+
+``make scan-en-paths PATHS_ODB=build/eco/6_eco_hold.odb`` with its
+``6_eco_hold.spef`` (the updated rules), and again with ``PATHS_SDC`` set
+to the SDC of commit ``ec29572``::
+
+    scan_en paths: SS, p2pr_before.sdc, setup
+    No paths found.
+    scan_en paths: FF, p2pr_before.sdc, hold
+    No paths found.
+
+    scan_en paths: SS, p2pr.sdc, setup
+    g_port[0].u_host_port.host_data[92]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L) 10177.70 8525.72 1651.98 (MET)
+    scan_en paths: FF, p2pr.sdc, hold
+    reset_pin_n$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  255.38  285.44   30.06 (MET)
+
+.. list-table:: Paths from ``scan_en`` in shift mode on run 025's ECO database, extracted on the updated rules
+   :header-rows: 1
+
+   * - SDC
+     - Setup at SS
+     - Hold at FF
+   * - before (held at 1)
+     - no path
+     - no path
+   * - after (timed)
+     - +1,652.0 ps, arrival 8,525.7 ps at port 0's host register SE pins
+     - +30.1 ps at ``reset_pin_n``'s SE pin
+
+Both meet, 64.2 ps less setup margin than the closed database (the updated
+rules' wires and the swapped buffers), so no ECO stage for ``scan_en`` is
+needed on this database either.
+
+Slew at the scan output ports
+-----------------------------
+
+The slew pass read ``scan_out[6]`` at 322.1 ps on the ECO database, with
+the SDC's 4 fF load. A probe outside the repository (``openroad`` with
+``set_max_transition 250`` and ``report_check_types -max_slew``) read the
+same ports on the closed database's ``6_final.spef``: ``scan_out[4]``
+296.3 ps, ``scan_out[6]`` 289.2, ``scan_out[12]`` 288.2 and
+``scan_out[11]`` 261.8 at SS (286.9, 280.7, 278.8 and 252.6 at FF). The
+drivers are the same cells on both databases (``scan_out[6]`` behind a
+BUFx24), so the updated rules' wire between the driver and the pin makes
+the difference. Neither the SDC nor Liberty sets a limit on a port, and
+the sign-off's slew item judges cell pins, so no check fails on it; a
+parent pin with a 320 ps limit would see more than that from
+``scan_out[6]`` on the ECO database. It stays a listed weakness until an
+ECO stage repairs it.
 
 Not yet run
 -----------
 
-The ECO's touch-up route (third attempt), slew pass and hold stage, its
-checks, views, ``scan_en`` figures and full sign-off are still to come.
+The ECO database's checks, views and full sign-off are still to come.

@@ -61,3 +61,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025-scan-enable-shift-timing,eco stage,27.7,,5.1,0,,,ECO of run 025's final database: on the updated rules before it setup -1.7 ps at SS and hold +5.0 ps at FF; 13141 banned cells swapped; 43 gates split; 433 cells added; estimates after repair; route not yet run
 025-scan-enable-shift-timing,sign-off,46.8,0,5.0,0,0,42760,full signoff run signoff/p2pr.toml --record on run 025 6_final: SIGNOFF PASS with 28 checks in 14544 s; shift setup +1716.2 ps at SS on the scan_en path; clock-pin slew 55.0 ps at TT; VDD 1.73% VSS 1.77%; 114.5 mW
 025-scan-enable-shift-timing,eco route,14.5,0,4.1,0,0,42988,ECO route of every net from its guide: 0 markers in 13825 s; peak 29.9 GB; updated rules; touch-up groute: 9 load splits; 18 ICGx2 to ICGx4; no hold miss; 77 nets to route again; touch-up route attempt 1 stopped with DRT-1231 on one pin and was retried
+025-scan-enable-shift-timing,eco touch-up slew and hold,14.5,0,4.1,0,0,42989,touch-up route: attempts 1 and 2 stopped with DRT-1231 on 1 and 2 pins far from any change; attempt 3 routed 92 nets with 0 markers; 9525 s with fill GDS and extraction; slew pass: no load pin over 272 ps; 4 scan_out ports over 272 ps left to their drivers (worst 322.1 ps); hold stage swapped none

@@ -52,10 +52,11 @@ project's checks pass on it, and its views pass their check with the shift
 SDC timing `scan_en` and its arcs in both models (runs/025).
 Its full `signoff run signoff/p2pr.toml --record` gave **SIGNOFF PASS**
 (28 checks, 14,544 s, runs/025), the shift mode timing `scan_en`.
-The ECO of this database has run its extraction, ECO stage and route (0
-markers, setup +14.5 ps at SS and hold +4.1 ps at FF on the updated rules,
-runs/025); its touch-up, slew pass, hold stage, checks and sign-off are
-still to come, and `make signoff` has not run to its end on a clean clone,
+The ECO of this database has run all its stages (0 markers; setup
++14.5 ps at SS and hold +4.1 ps at FF on the updated rules, runs/025), and
+`scan_en` in shift mode reads +1,652.0 ps setup at SS and +30.1 ps hold at
+FF on it (`make scan-en-paths`; the old SDC gives no path); its checks,
+views and sign-off are still to come, and `make signoff` has not run to its end on a clean clone,
 so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
@@ -138,6 +139,10 @@ open:
   routed (runs/023); `eco/touchup_route.sh` retries at most three times,
   and the flow's touch-up route (`flow/touchup_route.sh`) does the same
   from commit fdbf928.
+- On run 025's ECO database `scan_out[6]` reaches its pin at 322.1 ps
+  with the SDC's 4 fF load (`scan_out[4]` 319.4 ps), over the 320 ps that
+  Liberty allows a cell pin; no limit applies to a port, so no check
+  fails on it. The closed database reads 289.2 and 296.3 ps (runs/025).
 - The non-posted side queue (design review S3) is not built; the
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
