@@ -331,7 +331,41 @@ parent pin with a 320 ps limit would see more than that from
 ``scan_out[6]`` on the ECO database. It stays a listed weakness until an
 ECO stage repairs it.
 
-Not yet run
------------
+Checks and views of the ECO database
+------------------------------------
 
-The ECO database's checks, views and full sign-off are still to come.
+``make eco-checks THREADS=8`` (log ``build/eco-checks-025.log``) and
+``make eco-views`` (log ``build/eco-views-025.log``) ran side by side on
+``6_eco_hold.odb``, beside the start of its sign-off, and both
+passed::
+
+    clock report: 6 of 6 corner and mode pairs within 350 ps insertion and 80 ps skew
+    scan: 16 chains, 44622 flops, shift passed
+    banned-cell check: 3 of 3 classes clear
+    cell checks: 3 passed, 0 failed
+    views: all 9 views in /work/main/build/eco-views, with the 3327 ports of p2pr
+
+.. list-table:: Run 025's ECO database, project checks and views
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco-clock`` (updated rules)
+     - insertion 342.0 ps and skew 65.2 ps at SS, 275.5 and 56.5 ps at TT,
+       242.3 and 55.8 ps at FF, the same in both modes; registers 276.8 to
+       342.0 ps and SRAM clock pins 300.5 to 319.2 ps at SS
+   * - ``make check-banned-selftest``
+     - no banned inverter, buffer, SLVT flop or complex gate among the
+       1,421,642 instances; its three cases fail as they must
+   * - ``make eco-scan-shift``
+     - all 16 chains (2,788 or 2,789 flops) shift in order through the ECO
+       netlist against the closed database's chain list, in 630 s
+   * - ``make eco-cells``
+     - 175,194 standard cells besides tap, fill and decap (442 more than
+       the closed database: the ECO stage's 433 and the touch-up's 9 load
+       buffers); SLVT 0.77% (1,344 cells), no SLVT flop
+   * - ``make eco-views``
+     - all nine views with the 3,327 ports; mean clock arrival 308.8 ps at
+       SS and 216.2 ps at FF in both modes; ``scan_en`` has setup and hold
+       arcs to ``clk`` in both models (setup 3,714.0 ps rising at SS,
+       2,194.5 ps at FF) and its input delay in the shift SDC

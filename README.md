@@ -9,10 +9,10 @@ outstanding to any other destination, so producer-consumer order holds
 across peers and host memory. The block is one flat hardened level in ASAP7
 with eight fakeram7_64x256 SRAMs, built for 800 MHz at the SS corner.
 
-![ECO database of run 024](doc/layout_eco.png)
+![ECO database of run 025](doc/layout_eco.png)
 
-The picture is the ECO database of run 024, the kit update taken on run
-021's closed database (`doc/layout.png` shows run 025's closed database, its rebuild): the
+The picture is the ECO database of run 025, the kit update taken on run
+025's closed database (`doc/layout.png`): the
 eight SRAMs of the destination queues, ports 0 to 3 along the south edge
 and 4 to 7 along the north edge, the crossbar band between them, the host
 streams on the east edge, and configuration, clock and scan on the west
@@ -56,7 +56,9 @@ The ECO of this database has run all its stages (0 markers; setup
 +14.5 ps at SS and hold +4.1 ps at FF on the updated rules, runs/025), and
 `scan_en` in shift mode reads +1,652.0 ps setup at SS and +30.1 ps hold at
 FF on it (`make scan-en-paths`; the old SDC gives no path); its checks,
-views and sign-off are still to come, and `make signoff` has not run to its end on a clean clone,
+views pass (`make eco-checks`: 342.0 ps of insertion and 65.2 ps of
+skew at SS, all 16 chains shift, no banned instance, SLVT 0.77%; `make
+eco-views`), its sign-off is still to come, and `make signoff` has not run to its end on a clean clone,
 so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
