@@ -369,3 +369,48 @@ passed::
        SS and 216.2 ps at FF in both modes; ``scan_en`` has setup and hold
        arcs to ``clk`` in both models (setup 3,714.0 ps rising at SS,
        2,194.5 ps at FF) and its input delay in the shift SDC
+
+Sign-off of the ECO database, stopped
+-------------------------------------
+
+The full ``signoff run signoff/p2pr_eco.toml --record`` on ``6_eco_hold.odb``
+started beside the checks and views above. Each item that it finished
+passed: lock, design, size, bench, structure, coverage, mutants, placement,
+equiv, crossings, grid, gatesim (24), frozen (5), macros, rtl, drc, lvs,
+parasitics, electrical (13), slack (36), corners (14), power, exceptions,
+constrained (19), clocks (10) and sdc (20), the last at 14,212 s. The
+machine then stopped while the run was in its static drop analysis, and
+the build folder, with both databases of this run and the sign-off's
+output, was not on the machine that came back. The run gave no verdict
+and recorded nothing in runs/signoff.csv, so the ECO database is not
+signed off on this SDC.
+
+Its timing outputs had been read before the stop:
+
+.. list-table:: Run 025's ECO database, timing items of the stopped sign-off run (updated rules)
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - setup, func
+     - +14.5 ps at SS (``reset_n`` register to port 2's arbiter
+       ``beats_left[0]``), +200.2 at TT (from ``host1_ready``), +283.4 at
+       FF (from ``host6_ready``)
+   * - setup, shift
+     - +1,652.0 ps at SS, from ``scan_en`` to port 0's host register
+       ``host_data[92]`` SE pin, as ``make scan-en-paths`` gave; +2,684.5
+       at TT, +3,276.5 at FF
+   * - hold, both modes
+     - +4.1 ps at FF (into port 0's queue ``pair_data[52]``), +14.5 at TT,
+       +22.8 at SS
+   * - slew
+     - no miss; worst 271.4 ps at SS on a gate's input, 255.9 at TT, 268.7
+       at FF on a clock gate's SE pin in port 1's staging rows
+   * - register clock-pin slew at TT
+     - 57.1 ps, no pin over 60 ps
+   * - static drop
+     - not reached; the power item passed, but its figure was not read
+       before the stop
+
+Run 026 rebuilds this run's databases from the committed files and signs
+the ECO database off.

@@ -55,11 +55,18 @@ Its full `signoff run signoff/p2pr.toml --record` gave **SIGNOFF PASS**
 The ECO of this database has run all its stages (0 markers; setup
 +14.5 ps at SS and hold +4.1 ps at FF on the updated rules, runs/025), and
 `scan_en` in shift mode reads +1,652.0 ps setup at SS and +30.1 ps hold at
-FF on it (`make scan-en-paths`; the old SDC gives no path); its checks,
-views pass (`make eco-checks`: 342.0 ps of insertion and 65.2 ps of
+FF on it (`make scan-en-paths`; the old SDC gives no path); its checks
+and views pass (`make eco-checks`: 342.0 ps of insertion and 65.2 ps of
 skew at SS, all 16 chains shift, no banned instance, SLVT 0.77%; `make
-eco-views`), its sign-off is still to come, and `make signoff` has not run to its end on a clean clone,
-so release 1.0 is not marked.
+eco-views`). Its full `signoff run signoff/p2pr_eco.toml --record` passed
+the 26 items that it finished, the timing of both modes at every corner
+among them (setup +14.5 ps at SS, hold +4.1 ps at FF, `scan_en` setup
++1,652.0 ps at SS in shift mode), but the machine stopped during its drop
+analysis and the build folder was lost with both databases, so it gave no
+verdict and the ECO database is not signed off on this SDC (runs/025).
+Run 026 rebuilds both databases from this checkout to sign the ECO
+database off (runs/026). `make signoff` has not run to its end on a clean
+clone, so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
@@ -92,7 +99,7 @@ project's scripts or the bench.
 | Target | Limit | Closed database, run 025 | ECO database, run 024 (of run 021) |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C | 1.25 ns, not negative | +46.8 ps, +209.0 at TT, +290.0 at FF (`full`) | +10.4 ps, +204.3 at TT, +287.4 at FF (`full`, updated rules) |
-| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | +1,716.2 ps setup at SS (`full`), +26.2 ps hold at FF (`make scan-en-paths`); the old SDC gives no path | not yet timed |
+| `scan_en` in shift mode | 40% of the 10 ns period outside the block, setup at SS and hold at FF | +1,716.2 ps setup at SS (`full`), +26.2 ps hold at FF (`make scan-en-paths`); the old SDC gives no path | not timed on run 024's SDC; run 025's ECO database reads +1,652.0 ps setup at SS and +30.1 ps hold at FF (`make scan-en-paths`) |
 | hold | not negative | +5.0 ps at FF, +14.5 at TT, +23.1 at SS, both modes (`full`) | +4.1 ps at FF, +13.8 at TT, +22.2 at SS, both modes (`full`) |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no miss; worst slew 288.4 ps at FF on a clock gate copy's SE pin (`full`) | no miss; worst slew 271.7 ps at SS on a gate's input, 268.2 ps at FF on a buffer's input (`full`) |
 | clock-pin slew | 60 ps at TT | 55.0 ps at TT, no pin over 60 ps (`full`) | 55.3 ps at TT, no pin over 60 ps (`full`) |
@@ -138,7 +145,8 @@ open:
   is met on every database.
 - The ECO's touch-up route reruns the router over the whole database and
   stopped twice with DRT-1231 on pins far from any change before it
-  routed (runs/023); `eco/touchup_route.sh` retries at most three times,
+  routed (runs/023), and again twice on run 025's ECO before its third and
+  last attempt routed (runs/025); `eco/touchup_route.sh` retries at most three times,
   and the flow's touch-up route (`flow/touchup_route.sh`) does the same
   from commit fdbf928.
 - On run 025's ECO database `scan_out[6]` reaches its pin at 322.1 ps
@@ -150,8 +158,10 @@ open:
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
   input can reach, since no window decoder returns its own port.
 - The ECO database is not yet signed off on the SDC that times `scan_en`
-  in shift mode (run 025's closed database is), and `make signoff` has not yet run to its end on a clean clone
-  (see Status), so release 1.0 is not marked.
+  in shift mode (run 025's closed database is): run 025's ECO sign-off
+  stopped with the machine before its verdict, and run 026 rebuilds it.
+  `make signoff` has not yet run to its end on a clean clone (see
+  Status), so release 1.0 is not marked.
 
 ## Tools
 
