@@ -28,3 +28,14 @@ Each stage is compared with run 025's figures.
    * - global route (1,881 s)
      - setup +33.5 ps at SS and hold -8.7 ps at FF after its repair (1,297
        hold buffers), 42,639 µm² of cells (53%), as run 025
+   * - detailed route
+     - 0 markers in 5,636 s, peak 28.6 GB (run 025: 10,832 s, part of it
+       beside a CI run)
+   * - routed database on its extraction (repair stage's first report)
+     - setup +47.2 ps at SS, hold -10.1 ps at FF; registers 294.0 to 362.0
+       ps late at SS, mean 327.4 ps, 184 clock pins over 72 ps, as run 025
+   * - post-route repair (429 s)
+     - the same 2 leaf nets split (58.0 and 67.9 ps at SS), 144 slew
+       buffers on 127 nets, 5 cells resized, 1,434 hold buffers, hold
+       +8.0 ps at FF on estimates, 1,585 cells new, resized or moved, as
+       run 025
