@@ -39,3 +39,26 @@ Each stage is compared with run 025's figures.
        buffers on 127 nets, 5 cells resized, 1,434 hold buffers, hold
        +8.0 ps at FF on estimates, 1,585 cells new, resized or moved, as
        run 025
+   * - repair route, every net from its guide
+     - 0 markers in 5,778 s, peak 29.0 GB (run 025: 10,793 s)
+   * - touch-up on the repaired database's extraction (318 s)
+     - no hold miss (+5.0 ps at FF); no cell changed, nothing to route, as
+       run 025
+   * - final database (358 s)
+     - setup +46.6 ps at SS, hold +5.0 ps at FF (the flow's two-corner
+       session); 42,760 µm² of cells, 53%, as run 025
+
+``make doc/layout.png`` from this final database gives a picture whose
+pixels all equal those of the committed one, made from run 025's final
+database (ImageMagick ``compare -metric AE``: 0 pixels differ; the files
+differ only in their metadata, so the committed picture is kept). With
+every stage's figures equal as well, run 026's closed database is taken as
+run 025's rebuilt. Run 025's full sign-off of that database (SIGNOFF PASS,
+28 checks) is not run again here; the ECO sign-off below reads this
+rebuild.
+
+ECO
+---
+
+``make eco THREADS=8`` on this final database (log ``build/eco-026.log``),
+with the scripts of commit ``cd5a893`` (unchanged since), as run 025's.

@@ -64,3 +64,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025-scan-enable-shift-timing,eco touch-up slew and hold,14.5,0,4.1,0,0,42989,touch-up route: attempts 1 and 2 stopped with DRT-1231 on 1 and 2 pins far from any change; attempt 3 routed 92 nets with 0 markers; 9525 s with fill GDS and extraction; slew pass: no load pin over 272 ps; 4 scan_out ports over 272 ps left to their drivers (worst 322.1 ps); hold stage swapped none
 026-rebuild-for-eco-signoff,groute,33.5,0,-8.7,0,,42639,run 025's flow rebuilt at eight threads after the build folder was lost; tree registers 291.7 to 349.8 ps mean 319.1 ps and 11240 hold buffers; global route figures equal run 025's
 026-rebuild-for-eco-signoff,route,47.2,0,-10.1,0,0,,detailed route 0 markers in 5636 s peak 28.6 GB; extracted setup and hold before repair and the repair's 2 leaf splits 144 slew buffers and 1434 hold buffers equal run 025's
+026-rebuild-for-eco-signoff,final,46.6,0,5.0,0,0,42760,repair route 0 markers in 5778 s; touch-up changed nothing; final figures and the README picture's pixels equal run 025's
