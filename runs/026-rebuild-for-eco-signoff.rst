@@ -62,3 +62,24 @@ ECO
 
 ``make eco THREADS=8`` on this final database (log ``build/eco-026.log``),
 with the scripts of commit ``cd5a893`` (unchanged since), as run 025's.
+
+.. list-table:: Run 026's ECO against run 025's
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - final database on the updated extraction rules (the ECO's own
+       session)
+     - setup -1.7 ps at SS, hold +5.0 ps at FF, as run 025
+   * - ECO stage (330 s)
+     - 13,141 banned inverters, buffers and flops swapped; 43 gates of more
+       than four inputs split; 433 cells added in all; setup +27.7 ps at SS
+       and hold +5.1 ps at FF on estimates; 9,515 cells moved and 43
+       removed in the except list, as run 025
+   * - ECO route, every net from its guide
+     - began at the end of this session's time and was stopped with it;
+       the next session builds it from the kept ECO stage
+
+Still to come: the ECO route, touch-up, slew pass and hold stage, then
+``make eco-checks``, ``make eco-views`` and the full ``signoff run
+signoff/p2pr_eco.toml --record`` on ``6_eco_hold.odb``.

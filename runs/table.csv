@@ -65,3 +65,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026-rebuild-for-eco-signoff,groute,33.5,0,-8.7,0,,42639,run 025's flow rebuilt at eight threads after the build folder was lost; tree registers 291.7 to 349.8 ps mean 319.1 ps and 11240 hold buffers; global route figures equal run 025's
 026-rebuild-for-eco-signoff,route,47.2,0,-10.1,0,0,,detailed route 0 markers in 5636 s peak 28.6 GB; extracted setup and hold before repair and the repair's 2 leaf splits 144 slew buffers and 1434 hold buffers equal run 025's
 026-rebuild-for-eco-signoff,final,46.6,0,5.0,0,0,42760,repair route 0 markers in 5778 s; touch-up changed nothing; final figures and the README picture's pixels equal run 025's
+026-rebuild-for-eco-signoff,eco stage,27.7,,5.1,0,,,ECO of the rebuilt final database: on the updated rules before it setup -1.7 ps at SS and hold +5.0 ps at FF; 13141 banned cells swapped; 43 gates split; 433 cells added; estimates after repair; figures equal run 025's; route not yet run
