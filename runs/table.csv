@@ -17,12 +17,12 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015-light-mapping,global route,51.6,0,2.3,0,,,hold margin 20 ps: 39758 more hold buffers; registers 344.7 to 417.1 ps at SS
 015-light-mapping,route,,,,,0,,0 markers and 0 antenna violations in 88 min; 18 mm of signal on M7 (1.3 mm in run 013)
 015-light-mapping,final,76.3,0,-12.9,,0,46621,extracted; clock insertion SS 393.1 TT 314.8 FF 277.4 ps; skew 76.2 68.4 67.3 ps; SLVT 2.55%; scan shift passed
-015-light-mapping,sign-off --only,84.2,0,-20.8,,0,,drc and size pass; hold misses on 122 endpoints at FF, 119 from input ports; 2 slew misses at SS; clock-pin slew 104.5 ps at TT on 208 pins; VSS drop 3.03%
+015-light-mapping,sign-off --only,84.2,0,-20.8,,0,,"drc and size pass; hold misses on 122 endpoints at FF, 119 from input ports; 2 slew misses at SS; clock-pin slew 104.5 ps at TT on 208 pins; VSS drop 3.03%"
 017-clock-trials-grid-hold,cts,,,,,,,builder tree 342.9 to 423.3 ps at SS (placement); scripted tree 374.5 to 430.3 ps; cloned gates 323.0 to 423.6 ps with no clock pin over 72 ps; 15220 hold buffers
 017-clock-trials-grid-hold,global route,32.8,0,-2.9,0,,,hold margin 5 ps and 15 ps on input ports; 1288 hold buffers (39758 in run 015)
 017-clock-trials-grid-hold,route,,,,,0,,0 violations in 80 min
 017-clock-trials-grid-hold,final,19.3,0,-9.9,,0,43677,extracted; clock insertion SS 408.1 TT 323.9 FF 281.4 ps; skew 83.6 71.3 66.3 ps; 177135 instances
-017-clock-trials-grid-hold,sign-off --only,19.3,0,-9.9,,0,,drc lvs size pass; hold misses on 68 endpoints at FF, none from ports; 31 slew misses at SS; gatesim fails on the final netlist (scan reorder fault); ir not measured
+017-clock-trials-grid-hold,sign-off --only,19.3,0,-9.9,,0,,"drc lvs size pass; hold misses on 68 endpoints at FF, none from ports; 31 slew misses at SS; gatesim fails on the final netlist (scan reorder fault); ir not measured"
 018-cloned-clock-gates,cts,-185.5,,13.1,,,,cloned clock gates (3241 copies) under one builder tree; registers 323.0 to 423.6 ps at SS (placement) with no clock pin over 72 ps; 10970 hold buffers
 018-cloned-clock-gates,global route,30.6,0,-9.0,0,,,slew margin 25%; registers 322.4 to 420.5 ps at SS; 58 clock pins over 72 ps; 1183 hold buffers; misses at SRAM write data
 018-cloned-clock-gates,route,,,,,0,,0 violations in 85 min
