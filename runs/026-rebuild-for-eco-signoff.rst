@@ -76,10 +76,74 @@ with the scripts of commit ``cd5a893`` (unchanged since), as run 025's.
        than four inputs split; 433 cells added in all; setup +27.7 ps at SS
        and hold +5.1 ps at FF on estimates; 9,515 cells moved and 43
        removed in the except list, as run 025
-   * - ECO route, every net from its guide
-     - began at the end of this session's time and was stopped with it;
-       the next session builds it from the kept ECO stage
+   * - ECO route, every net from its guide (log ``build/eco-026b.log``,
+       the kept ECO stage resumed in the next session)
+     - 0 markers in 6,625 s, peak 30.0 GB (run 025: 13,825 s); setup +14.5
+       ps at SS, hold +4.1 ps at FF on the updated rules (the flow's
+       two-corner session); 42,988 µm² of cells, 53%, as run 025
+   * - touch-up (global route, 313 s)
+     - 127 load pins over 272 ps on 9 nets, put behind 9 new buffers; 18
+       clock gates ICGx2 to ICGx4 (14 of them moved); no hold miss; 77 nets
+       to route again; 9,572 cells in the except list, as run 025
+   * - touch-up route, attempts 1 and 2
+     - each stopped with DRT-1231 on the pins of run 025's attempts
+       (``u_config_regs.g_port[3].base_low_value[1]$_DFF_P_/SI``, then
+       ``g_port[6].u_staging_buffer.g_row[2].value[92]$_DFF_P_/SE`` and
+       ``g_port[3].u_staging_buffer.g_row[19].value[15]$_DFF_P_/D``)
+   * - touch-up route, attempt 3
+     - 92 nets without a wire (15 freed on the three cells), 1,526
+       violations after the first pass and 0 after the repair passes, 0
+       markers; 5,329 s over the three attempts with fill, GDS and
+       extraction; setup +14.5 ps at SS, hold +4.1 ps at FF; 42,989 µm²,
+       as run 025
+   * - slew pass (641 s)
+     - the same 4 output ports over 272 ps (``scan_out[6]`` 322.1 ps,
+       ``scan_out[4]`` 319.4, ``scan_out[12]`` 312.2, ``scan_out[11]``
+       272.1), left to their drivers; no load pin over 272 ps, nothing
+       changed
+   * - hold stage (492 s)
+     - no register swapped; ``6_eco_hold``: setup +14.5 ps at SS, hold
+       +4.1 ps at FF, 42,989 µm² of cells
 
-Still to come: the ECO route, touch-up, slew pass and hold stage, then
-``make eco-checks``, ``make eco-views`` and the full ``signoff run
-signoff/p2pr_eco.toml --record`` on ``6_eco_hold.odb``.
+Every ECO stage thus gives run 025's figures on the rebuilt database.
+
+``scan_en`` on the ECO database
+-------------------------------
+
+``make scan-en-paths PATHS_ODB=build/eco/6_eco_hold.odb`` with its
+``6_eco_hold.spef`` (the updated rules), first with ``PATHS_SDC`` set to
+the SDC of commit ``ec29572`` (log ``build/scan-en-026.log``)::
+
+    scan_en paths: SS, p2pr_before.sdc, setup
+    No paths found.
+    scan_en paths: FF, p2pr_before.sdc, hold
+    No paths found.
+
+    scan_en paths: SS, p2pr.sdc, setup
+    g_port[0].u_host_port.host_data[92]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L) 10177.70 8525.72 1651.98 (MET)
+    scan_en paths: FF, p2pr.sdc, hold
+    reset_pin_n$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  255.38  285.44   30.06 (MET)
+
+The worst setup path from ``scan_en`` in shift mode has +1,652.0 ps at SS
+and the worst hold path +30.1 ps at FF, as on run 025's ECO database.
+
+Checks, views and picture of the ECO database
+---------------------------------------------
+
+Beside each other, on ``6_eco_hold.odb``:
+
+- ``make eco-checks THREADS=8`` (log ``build/eco-checks-026.log``): every
+  check passed. No banned instance (the three bad cases fail on their own
+  class); 342.0 ps of insertion and 65.2 ps of skew at SS, 275.5 and 56.5
+  at TT, 242.3 and 55.8 at FF on the updated rules, SRAM clock pins
+  included; all 16 chains of 2,788 or 2,789 flops shift; SLVT 0.77% of
+  the cells, no SLVT flop.
+- ``make eco-views`` (log ``build/eco-views-026.log``): all 9 views pass
+  their check, with the 3,327 ports of ``p2pr``.
+- ``make doc/layout_eco.png``: every pixel equals the committed picture of
+  run 025's ECO database (``compare -metric AE``: 0), so the committed file
+  is kept.
+
+Still to come: the full ``signoff run signoff/p2pr_eco.toml --record`` on
+``6_eco_hold.odb``, which did not fit in this session's time once the ECO
+had ended.

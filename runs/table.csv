@@ -66,3 +66,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026-rebuild-for-eco-signoff,route,47.2,0,-10.1,0,0,,detailed route 0 markers in 5636 s peak 28.6 GB; extracted setup and hold before repair and the repair's 2 leaf splits 144 slew buffers and 1434 hold buffers equal run 025's
 026-rebuild-for-eco-signoff,final,46.6,0,5.0,0,0,42760,repair route 0 markers in 5778 s; touch-up changed nothing; final figures and the README picture's pixels equal run 025's
 026-rebuild-for-eco-signoff,eco stage,27.7,,5.1,0,,,ECO of the rebuilt final database: on the updated rules before it setup -1.7 ps at SS and hold +5.0 ps at FF; 13141 banned cells swapped; 43 gates split; 433 cells added; estimates after repair; figures equal run 025's; route not yet run
+026-rebuild-for-eco-signoff,eco route,14.5,0,4.1,0,0,42988,ECO route from the kept ECO stage in the next session: 0 markers in 6625 s peak 30.0 GB; figures equal run 025's
+026-rebuild-for-eco-signoff,eco touch-up slew and hold,14.5,0,4.1,0,0,42989,touch-up as run 025 (9 load buffers; 18 ICGx2 to ICGx4); touch-up route attempts 1 and 2 stopped with DRT-1231 on run 025's pins; attempt 3 routed with 0 markers; 5329 s in all; slew pass and hold stage changed nothing; eco-checks and eco-views pass; scan_en +1652.0 ps setup at SS and +30.1 ps hold at FF; ECO sign-off not yet run

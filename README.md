@@ -64,8 +64,11 @@ among them (setup +14.5 ps at SS, hold +4.1 ps at FF, `scan_en` setup
 +1,652.0 ps at SS in shift mode), but the machine stopped during its drop
 analysis and the build folder was lost with both databases, so it gave no
 verdict and the ECO database is not signed off on this SDC (runs/025).
-Run 026 rebuilds both databases from this checkout to sign the ECO
-database off (runs/026). `make signoff` has not run to its end on a clean
+Run 026 has rebuilt both databases from this checkout with every stage's
+figures equal to run 025's: the ECO database reads setup +14.5 ps at SS and
+hold +4.1 ps at FF, `scan_en` +1,652.0 ps setup at SS and +30.1 ps hold at
+FF, and its checks and views pass again (runs/026). Its full ECO sign-off
+has not run yet, so the ECO database is not signed off on this SDC. `make signoff` has not run to its end on a clean
 clone, so release 1.0 is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
@@ -159,7 +162,8 @@ open:
   input can reach, since no window decoder returns its own port.
 - The ECO database is not yet signed off on the SDC that times `scan_en`
   in shift mode (run 025's closed database is): run 025's ECO sign-off
-  stopped with the machine before its verdict, and run 026 rebuilds it.
+  stopped with the machine before its verdict; run 026 has rebuilt it
+  with the same figures, and its full sign-off comes next.
   `make signoff` has not yet run to its end on a clean clone (see
   Status), so release 1.0 is not marked.
 
