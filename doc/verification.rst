@@ -217,10 +217,16 @@ on two threads.
        source 0 to port 2 and a host write. Then one source of 17-beat and
        six of 9-beat writes contending for port 2. Then for each read
        position 1 to 5 of a 5-beat write, egress stopped and seven 17-beat
-       and one 9-beat write queued behind it.
+       and one 9-beat write queued behind it. Then, with egress stopped, two
+       2-beat writes of source 1 and eighteen of sources 0 and 3 to 7, so
+       that all 16 descriptors are held while the descriptor at the read
+       position is source 1's and later writes of other sources arrive and
+       wait for a descriptor.
      - the host write does not pass the write, every source's wait is at
        most 320 cycles (a full queue, one packet of every source and the
-       pipeline), every beat intact with the ring full
+       pipeline), every beat intact with the ring full, and every beat
+       showing its own source on ``egress2_source`` with the descriptors
+       full
      - R3, R4, S2
    * - ``+test=ordering``
      - The cases of the Ordering model document: stray acks before traffic

@@ -1902,6 +1902,21 @@ module p2pr_tb;
       egress_ready_pct[2] = 100;
       wait_drain(3000);
     end
+
+    // all 16 descriptors held: two-beat writes to a stopped peer, the first two from source 1 and the rest from
+    // other sources, so that the descriptor under the read position belongs to source 1 while later packets of
+    // other sources arrive and wait for a descriptor; every beat must still show its own source
+    egress_ready_pct[2] = 0;
+    for (int i = 0; i < 2; i++)
+      send_write(1, peer_page(2), 1, 1'b0, 0);
+    wait_cycles(60);
+    for (int i = 0; i < 3; i++)
+      for (int s = 0; s < loop_ports; s++)
+        if (s != 1 && s != 2)
+          send_write(s, peer_page(2), 1, 1'b0, 0);
+    wait_cycles(300);
+    egress_ready_pct[2] = 100;
+    wait_drain(3000);
     finish_run();
   endtask
 
