@@ -68,3 +68,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026-rebuild-for-eco-signoff,eco stage,27.7,,5.1,0,,,ECO of the rebuilt final database: on the updated rules before it setup -1.7 ps at SS and hold +5.0 ps at FF; 13141 banned cells swapped; 43 gates split; 433 cells added; estimates after repair; figures equal run 025's; route not yet run
 026-rebuild-for-eco-signoff,eco route,14.5,0,4.1,0,0,42988,ECO route from the kept ECO stage in the next session: 0 markers in 6625 s peak 30.0 GB; figures equal run 025's
 026-rebuild-for-eco-signoff,eco touch-up slew and hold,14.5,0,4.1,0,0,42989,touch-up as run 025 (9 load buffers; 18 ICGx2 to ICGx4); touch-up route attempts 1 and 2 stopped with DRT-1231 on run 025's pins; attempt 3 routed with 0 markers; 5329 s in all; slew pass and hold stage changed nothing; eco-checks and eco-views pass; scan_en +1652.0 ps setup at SS and +30.1 ps hold at FF; ECO sign-off not yet run
+027-rebuild-for-both-signoffs,groute,36.4,0,-9.0,0,,42639,flow rebuilt at eight threads from commit c2c43ab on a machine about twice as slow; tree registers 291.7 to 349.8 ps mean 319.1 ps and 11240 hold buffers as run 026; global route figures differ from run 026's (+33.5 and -8.7 ps) and equal run 021's
+027-rebuild-for-both-signoffs,route,53.0,0,-11.5,0,0,,detailed route 0 markers in 12291 s peak 29.1 GB; extracted before repair; repair split 1 leaf and put 141 slew buffers and 1212 hold buffers (run 026: 2 and 144 and 1434); repair route not yet run

@@ -20,56 +20,28 @@ edge.
 
 ## Status
 
-The closed database is signed off on the constraints of this checkout, the
-ECO database not yet. The shift mode now times `scan_en` with its 40%
-input budget, where the SDC used to hold it at 1 (commit 93c2e66). Run
-025's closed database passes on that SDC (below); both earlier databases
-were signed off on the earlier one, which timed no path from `scan_en` in
-any mode:
+The closed database is signed off on the constraints of this checkout; the
+ECO database is not.
 
-- Closed database (run 021, the mended clock tree): a full `signoff run
-  signoff/p2pr.toml --record` gave **SIGNOFF PASS** (28 checks, 7,185 s,
-  runs/021), and `make check-clock` passes: 334.6 ps of insertion and
-  61.4 ps of skew at SS against 350 and 80 ps.
-- ECO database (run 024, the kit update taken on run 021's database at
-  commit 5799418): a full `signoff run signoff/p2pr_eco.toml --record` on
-  its `6_eco_hold.odb` gave **SIGNOFF PASS** (29 checks, 7,719 s,
-  runs/024). `make eco-checks` passes: no banned instance, 341.2 ps of
-  insertion and 64.7 ps of skew at SS, all 16 scan chains shift, SLVT
-  0.77%.
-
-Run 025 rebuilds run 021's database from this checkout, whose flow reads
-the same branch of the SDC as run 021's did, to sign both databases off on
-the new SDC. Its final database reads setup +46.6 ps at SS and hold +5.0 ps
-at FF in the flow's session (run 021: +54.3 and +6.1 ps), with 42,760 µm²
-of cells (53%), and `make check-clock` passes: 335.6 ps of insertion and
-62.2 ps of skew at SS. On its extraction, `scan_en` in shift mode reaches
-the last SE pin 8,456.6 ps after the clock edge at SS (327 ps of clock
-arrival and 4,000 ps outside, then 63 buffers in series), which leaves
-+1,716.2 ps of setup, and its hold at FF is +26.2 ps; the old SDC reports
-no path from `scan_en` on the same database (`make scan-en-paths`). The
-project's checks pass on it, and its views pass their check with the shift
-SDC timing `scan_en` and its arcs in both models (runs/025).
-Its full `signoff run signoff/p2pr.toml --record` gave **SIGNOFF PASS**
-(28 checks, 14,544 s, runs/025), the shift mode timing `scan_en`.
-The ECO of this database has run all its stages (0 markers; setup
-+14.5 ps at SS and hold +4.1 ps at FF on the updated rules, runs/025), and
-`scan_en` in shift mode reads +1,652.0 ps setup at SS and +30.1 ps hold at
-FF on it (`make scan-en-paths`; the old SDC gives no path); its checks
-and views pass (`make eco-checks`: 342.0 ps of insertion and 65.2 ps of
-skew at SS, all 16 chains shift, no banned instance, SLVT 0.77%; `make
-eco-views`). Its full `signoff run signoff/p2pr_eco.toml --record` passed
-the 26 items that it finished, the timing of both modes at every corner
-among them (setup +14.5 ps at SS, hold +4.1 ps at FF, `scan_en` setup
-+1,652.0 ps at SS in shift mode), but the machine stopped during its drop
-analysis and the build folder was lost with both databases, so it gave no
-verdict and the ECO database is not signed off on this SDC (runs/025).
-Run 026 has rebuilt both databases from this checkout with every stage's
-figures equal to run 025's: the ECO database reads setup +14.5 ps at SS and
-hold +4.1 ps at FF, `scan_en` +1,652.0 ps setup at SS and +30.1 ps hold at
-FF, and its checks and views pass again (runs/026). Its full ECO sign-off
-has not run yet, so the ECO database is not signed off on this SDC. `make signoff` has not run to its end on a clean
-clone, so release 1.0 is not marked.
+- Closed database: run 025 (run 021's flow rebuilt from commit 93c2e66).
+  Its full `signoff run signoff/p2pr.toml --record` gave **SIGNOFF PASS**
+  (28 checks, 14,544 s, runs/025), with the shift mode timing `scan_en`
+  against its 40% input budget: +1,716.2 ps setup at SS and +26.2 ps hold
+  at FF. `make check-clock` passes: 335.6 ps of insertion and 62.2 ps of
+  skew at SS against 350 and 80 ps.
+- ECO database: the only full `signoff run signoff/p2pr_eco.toml --record`
+  with a verdict is run 024's (**SIGNOFF PASS**, 29 checks, 7,719 s,
+  runs/024), on the SDC before commit 93c2e66, which held `scan_en` at 1
+  in shift mode and so timed no path from it. The ECO of run 025's closed
+  database (rebuilt with equal figures in run 026) reads setup +14.5 ps at
+  SS and hold +4.1 ps at FF on the updated rules, and `scan_en` +1,652.0
+  ps setup at SS and +30.1 ps hold at FF in shift mode (`make
+  scan-en-paths`); `make eco-checks` and `make eco-views` pass on it
+  (runs/026). No full sign-off of it has given a verdict, so the ECO
+  database is not signed off on this SDC. Run 027 is rebuilding both
+  databases from this checkout for the full sign-off of each (runs/027).
+- `make signoff` has not run to its end on a clean clone, so release 1.0
+  is not marked.
 
 Run 021's flow, now the flow of this checkout, mends the builder's tree
 where run 020's trace found the late side: a stage of 90 to 105 ps behind a
@@ -160,12 +132,10 @@ open:
   Integration notes give the rule that the fabric must keep.
 - One mutant survives (port 7's arbiter fit compare for source 7), which no
   input can reach, since no window decoder returns its own port.
-- The ECO database is not yet signed off on the SDC that times `scan_en`
-  in shift mode (run 025's closed database is): run 025's ECO sign-off
-  stopped with the machine before its verdict; run 026 has rebuilt it
-  with the same figures, and its full sign-off comes next.
-  `make signoff` has not yet run to its end on a clean clone (see
-  Status), so release 1.0 is not marked.
+- The ECO database is not signed off on the SDC that times `scan_en` in
+  shift mode (run 025's closed database is); run 027 rebuilds both
+  databases for the full sign-off of each. `make signoff` has not yet run
+  to its end on a clean clone (see Status), so release 1.0 is not marked.
 
 ## Tools
 
